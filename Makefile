@@ -23,9 +23,12 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Threads of each stage
 # Results repeat exactly only at a fixed thread count, so each stage's count is
-# pinned here and hashed into its stamp. Detailed routing takes most of the run.
+# pinned here and hashed into its stamp. Detailed routing, in the route stage and
+# again in the ECO's full reroute, takes most of the run.
 THREADS = 8
 THREADS_route = 12
+THREADS_eco = 12
+THREADS_eco_hold = 12
 threads = $(or $(THREADS_$(1)),$(THREADS))
 
 # Stage inputs
@@ -61,13 +64,13 @@ endef
 
 .PHONY: help
 help:
-	@echo "Flow:   synth floorplan global_place place cts route eco final"
+	@echo "Flow:   synth floorplan global_place place cts route eco eco_hold final"
 	@echo "Checks: bench check_place check_floorplan early ci signoff"
 	@echo "Views:  views"
 	@echo "Other:  clean"
 
 # Flow stages
-.PHONY: synth floorplan global_place place cts route eco final
+.PHONY: synth floorplan global_place place cts route eco eco_hold final
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -83,19 +86,26 @@ place: global_place
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
 
-# The routed database is kept as 5_route_base.odb; the timing ECO on it writes
-# the 5_route.odb that the final stage reads.
+# The routed database is kept as 5_route_base.odb. The timing ECO on it runs in
+# two rounds (flow/eco/eco.tcl): the clock round writes 5_4_eco.odb, and the
+# hold round on that writes the 5_route.odb that the final stage reads.
+ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl
 route: cts
 	$(call stage,route,cts,,$(RESULTS)/5_route_base.odb,do-route,\
 		cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_base.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_base.sdc)
 
 eco: route
-	$(call stage,eco,route,$(wildcard flow/eco/*),$(RESULTS)/5_route.odb,\
-		run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,\
+	$(call stage,eco,route,$(wildcard flow/eco/*),$(RESULTS)/5_4_eco.odb,\
+		$(ECO_RUN) VFF_ECO_ROUND=clock RUN_LOG_NAME_STEM=5_4_eco,\
 		grep -q '^eco: done' $(LOGS)/5_4_eco.log)
 
-final: eco
-	$(call stage,final,route,$(wildcard flow/final/*),$(RESULTS)/6_final.gds,do-finish do-gds)
+eco_hold: eco
+	$(call stage,eco_hold,eco,,$(RESULTS)/5_route.odb,\
+		$(ECO_RUN) VFF_ECO_ROUND=hold RUN_LOG_NAME_STEM=5_5_eco_hold,\
+		grep -q '^eco: done' $(LOGS)/5_5_eco_hold.log)
+
+final: eco_hold
+	$(call stage,final,eco_hold,$(wildcard flow/final/*),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 # Hand-off views
 # GDS, LEF with pin placement, Liberty for each corner (each written in a

@@ -1,12 +1,29 @@
-# Timing ECO on the routed database
-# Reads 5_route_base.odb (the routed database as the flow left it), extracts
-# its parasitics, balances the clk tree again on them, repairs the hold misses
-# and slew that remain at the slow and fast corners, and routes the design
-# again. Writes 5_route.odb for the final stage. Run by 'make eco' through the
-# flow's run target.
+# Timing ECO on the routed database, in two rounds
+# Each round extracts the routed database's parasitics, repairs on them, and
+# routes the design again. Run through the flow's run target with
+# VFF_ECO_ROUND set:
+#   clock (make eco): reads 5_route_base.odb (the routed database as the flow
+#     left it), balances the clk tree again, repairs hold, slew and the
+#     shift-mode reset paths, and writes 5_4_eco.odb.
+#   hold (make eco_hold): reads 5_4_eco.odb and repairs hold and setup again,
+#     with every net extracted, and writes 5_route.odb for the final stage.
+# In the clock round the nets that the clock edits make have no parasitics
+# while hold is repaired, so their wire delay is missing from the capture
+# clocks: on run 10 the clock round left -17.5 ps of hold at FF on flops whose
+# groups it had delayed. The hold round repairs with all of them extracted.
 
+set round $::env(VFF_ECO_ROUND)
+if {$round eq "clock"} {
+  set input 5_route_base
+  set output 5_4_eco
+} elseif {$round eq "hold"} {
+  set input 5_4_eco
+  set output 5_route
+} else {
+  error "eco: unknown round '$round'"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_base.odb 5_route_base.sdc
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 source $::env(PRE_FINAL_REPORT_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,11 +34,17 @@ source [file join $eco_dir clock_balance.tcl]
 # Hold margin of the repair
 # Sign-off extracts the layout again with the same rules; the flow's extraction
 # gave sign-off's slack to 0.1 ps on run 8's layout. The design is routed again
-# after the repair, which moved slack by up to 7 ps elsewhere, so 8 ps are left.
-set hold_margin 8
+# after the repair, which moved slack by up to 7 ps elsewhere, so 8 ps are left
+# in the clock round. The hold round leaves 12: the clock round's reroute moved
+# hold by up to 25 ps at the flops whose clock it had changed (run 10).
+set hold_margin [expr {$round eq "clock" ? 8 : 12}]
 
 # Setup margin of the reset paths in shift mode
 set shift_setup_margin 20
+
+# Setup margin of the functional mode in the hold round
+# The clock round's reroute left -1.1 ps on two clock-gate enables (run 10).
+set setup_margin 10
 
 # Balancing: the window below the latest flop, the tolerance over the latest
 # unpadded flop, and the SRAM lead on the flop mean, as at the tree
@@ -37,6 +60,53 @@ proc eco_extract {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Split the pclk clock nets whose flops see slow clock edges
+# Sign-off limits clock slew to 60 ps at TT; the tree builder's pclk leaf
+# clkbuf_2_2__f__42582_ (a BUFx24, the largest buffer) gave up to 64 ps at the
+# u_apb.request_wdata flops on run 10's extracted layout, and 62.8 ps at TT in
+# sign-off. The flow loads no TT view, so the worst corner's slew is held to
+# the same figure. A copy of the driver, on the same input net, takes the half
+# of the net's flops farthest from it, which keeps the stage count.
+proc eco_clock_slew {clock limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set names {}
+    foreach c [get_property $pin clocks] {
+      lappend names [get_name $c]
+    }
+    if {$clock ni $names} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set cell [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+    set input [[clock_tree::input_iterm $inst] getNet]
+    set net [clock_tree::output_net $inst]
+    lassign [clock_tree::pin_location [clock_tree::input_iterm $inst]] x0 y0
+    set far {}
+    foreach iterm [clock_tree::sinks $net] {
+      lassign [clock_tree::pin_location $iterm] x y
+      lappend far [list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
+    }
+    set far [lsort -real -decreasing -index 3 $far]
+    set far [lrange $far 0 [expr {[llength $far] / 2 - 1}]]
+    if {![llength $far]} continue
+    set copy [clock_tree::add_buffer ${name}_split $cell {*}[clock_tree::center $far] $input]
+    set loads {}
+    foreach item $far {
+      lappend loads [lindex $item 0]
+    }
+    clock_tree::move_sinks $loads [clock_tree::output_net $copy]
+    puts "eco: clock slew of $clock: $name ($cell) split, [llength $loads] flops to [$copy getName]"
+  }
+  puts "eco: clock slew of $clock: [dict size $drivers] drivers over $limit ps"
 }
 
 proc eco_report {label} {
@@ -93,18 +163,33 @@ proc eco_reroute {} {
   }
 }
 
+# The clock round's database keeps the global routes of its reroute, and the
+# resizer estimates the nets that it changes from them: in the hold round of
+# run 11 the shift-mode repair stopped on one (RSZ-0074, a route to 1 of 5
+# pins). Without them it estimates changed nets from placement.
+if {$round eq "hold"} {
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+}
+
 # Parasitics from the routed wires
-eco_extract 5_4_eco_before
+eco_extract ${output}_before
 eco_report before
 
-# Edits on those parasitics: the clk tree, then hold and slew
-# The nets that the clock edits change lose their extracted parasitics, so the
-# hold repair sees them without wire; the extraction after routing shows what
-# that left.
+# Edits on those parasitics: the clk tree (clock round), then hold and slew
 remove_fillers
-eco_clock::balance $window $tolerance $sram_lead
+if {$round eq "clock"} {
+  eco_clock::balance $window $tolerance $sram_lead
+}
 repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {$round eq "hold"} {
+  eco_clock_slew pclk 60
+  # Setup of the functional mode, which the clock round's reroute moved
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
 
 # The reset paths of shift mode
 # The flow's constraints hold test_mode at 0, so the reset bypass of shift mode,
@@ -122,7 +207,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 if {[info exists ::env(VFF_ECO_STOP_BEFORE_ROUTE)]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${output}_placed.odb
   puts "eco: stopped before routing"
   exit
 }
@@ -133,10 +218,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Parasitics of the repaired layout
-eco_extract 5_4_eco_after
+# Write the database, then extract the repaired layout
+# extract_parasitics drops the wires' patches, which the detailed router adds
+# for minimum area: written after it, run 10's database lost them, and
+# sign-off's route check found 13,793 M2 minimum-area markers.
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+eco_extract ${output}_after
 eco_report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "eco: done"
