@@ -3,8 +3,12 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner (setup) and the
 fast corner (hold), from the flow's own reports with the flow SDC, unless the
-record says sign-off; runs 8 and 9 give sign-off's figures on extracted parasitics (run 9: shift mode's setup). Area is standard cells and macros. A record (.rst) beside
-this table gives the cause and the fix where a run decided something.
+record says sign-off; runs 8 to 11 give sign-off's figures on extracted
+parasitics (run 9: shift mode's setup; runs 10 and 11: the worst hold at the
+corner named under it). Area is standard cells and macros (from run 10 on, the
+final report's design area). A record (.rst) beside this table gives the cause
+and the fix where a run decided something. runs/signoff.csv holds the figures
+of the last whole sign-off run made with --record; the command writes it.
 
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
 No  Run                              Stage      WNS ps   TNS ns     Hold ps  Overflow DRC count Area um2   Record
@@ -25,4 +29,8 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
     of timing and layout             route                                             (deck)
 9   Supply stacks, pclk tree, ECO    detailed   -32.4    -0.256     -6.9     0        0         17,933     09_stacks_pclk_tree_and_eco_trial.rst
     trial, sign-off of the layout    route                                             (deck)
+10  Frozen RTL to GDS, ECO clock     final      -1.1     -0.002     -17.5    0        18,101    18,229     10_whole_signoff.rst
+    round, whole sign-off                                             (SS)              (deck)
+11  ECO hold round, whole sign-off   final      -9.9     -0.047     -16.9    0        0         18,255     11_eco_hold_round.rst
+                                                                    (FF)              (deck)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

@@ -166,7 +166,7 @@ proc eco_reroute {} {
 # The clock round's database keeps the global routes of its reroute, and the
 # resizer estimates the nets that it changes from them: in the hold round of
 # run 11 the shift-mode repair stopped on one (RSZ-0074, a route to 1 of 5
-# pins). Without them it estimates changed nets from placement.
+# pins). They are cleared, which did not prevent it (see the shift repair).
 if {$round eq "hold"} {
   foreach net [[ord::get_db_block] getNets] {
     $net clearGuides
@@ -196,11 +196,17 @@ if {$round eq "hold"} {
 # where rst_n drives the logic straight through its fanout tree, is timed only
 # at sign-off, against the same 1 ns bound. It missed by 32 ps at SS on run 9.
 # With test_mode at 1 the repair sees those paths; 20 ps cover the new routes.
-set_case_analysis 1 [get_ports test_mode]
-report_worst_slack -max
-repair_timing -setup -setup_margin $shift_setup_margin -verbose
-report_worst_slack -max
-set_case_analysis 0 [get_ports test_mode]
+# Only the clock round repairs them: shift-mode setup passed sign-off after it
+# (run 10), and in the hold round this repair stopped on a changed net that the
+# resizer estimated from global routes (RSZ-0074, run 11), with the database's
+# global routes cleared.
+if {$round eq "clock"} {
+  set_case_analysis 1 [get_ports test_mode]
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $shift_setup_margin -verbose
+  report_worst_slack -max
+  set_case_analysis 0 [get_ports test_mode]
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

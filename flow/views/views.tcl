@@ -14,9 +14,9 @@ set view $::env(VFF_VIEW)
 
 switch -- $view {
   liberty {
-    set corner $::env(CORNERS)
-    if {[llength $corner] != 1} {
-      error "views: CORNERS must name one corner, not '$corner'"
+    set view_corner $::env(CORNERS)
+    if {[llength $view_corner] != 1} {
+      error "views: CORNERS must name one corner, not '$view_corner'"
     }
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/6_final.odb
@@ -31,8 +31,8 @@ switch -- $view {
     set_propagated_clock [all_clocks]
     read_spef $::env(RESULTS_DIR)/6_final.spef
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -scene $corner $out/$::env(DESIGN_NAME)_$corner.lib
-    puts "views: wrote $out/$::env(DESIGN_NAME)_$corner.lib"
+    write_timing_model -scene $view_corner $out/$::env(DESIGN_NAME)_$view_corner.lib
+    puts "views: wrote $out/$::env(DESIGN_NAME)_$view_corner.lib"
   }
   lef {
     read_db $::env(RESULTS_DIR)/6_final.odb

@@ -9,9 +9,9 @@ with a new VFT tag and a regenerated CRC to four egress streams. Tables and quot
 are written over APB. The block is implemented flat in ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts: about 46,000 cells at synthesis and 16 SRAM macros.
 
-<img src="runs/img/run09_layout.png" width="200" alt="vff_slice layout">
+<img src="runs/img/run11_layout.png" width="200" alt="vff_slice layout">
 
-The picture is the routed layout of run 9 (`runs/README.rst`), drawn by
+The picture is the final layout of run 11 (`runs/README.rst`), drawn by
 `scripts/layout_image.tcl` and reduced with ImageMagick: the eight zoning macros in
 two columns against the south edge with the lookup spine between them, the four
 domain macros in a row above, the FIFO macros beside their ingress lanes on the west,
@@ -19,14 +19,14 @@ and the egress lanes on the east.
 
 ## Status
 
-The design is **not signed off**. The RTL and the testbench pass, and CI holds the
-flow through detailed placement. The layout of run 9 (RTL of commit be70bcf, flow of
-commit aee2414) is routed with no router marker, and sign-off's layout, deck and
-timing checks pass on it except three timing items; the checks of function, logic,
-power and drop have not run on a layout yet. The current RTL (commit d340d00) is
-placed, clock-tree built and routed (run 10 in progress: 0 router markers,
-448,884 um), but its ECO, final stage and sign-off have not run. The figures come
-from run 9 unless the table names another run.
+The design is **not signed off**. The figures come from run 11
+(`runs/11_eco_hold_round.rst`): the RTL of commit d340d00, laid out with the flow
+of the commit that brings this text, whose ECO script ran its hold round; the
+table names any other source. The
+frozen RTL is laid out to GDS, and the whole sign-off has run on it in both modes
+at every corner: every check passes but slack (hold at every corner and setup at
+SS, by up to 16.9 ps), static drop and the RTL comparison, and the project's own
+checks miss clock skew, insertion delay and the hold-buffer share.
 
 RTL freeze: declared at commit d340d00 (the last RTL change, for the review case
 of grants while `bm_up` is low). `FABRICS` = 16, 45,153 cells at synthesis, die
@@ -35,35 +35,39 @@ netlist). The outline is fixed from here on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off setup slack +31.8 ps (func) at SS; shift -32.4 ps on 14 reset-bypass paths | 9 |
-| Hold | at FF, 8 ps uncertainty | sign-off hold slack -6.9 ps at FF, 9 SRAM address pins | 9 |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off setup slack -9.9 ps (func) at SS on 14 clock-gate enables; shift mode passes | 11 |
+| Hold | every corner, 8 ps uncertainty | sign-off hold slack -16.9 ps at FF, -10.7 ps at TT, -3.2 ps at SS | 11 |
 | Throughput | 64 bits per cycle per port, one lookup a cycle | 64 bits per cycle; request gap 1 cycle | bench workload and burst |
 | Header latency | 12 cycles at most | 10 cycles | bench latency |
-| Outline | 2:1, long side north-south, 54% | die 123.639 x 247.278 um, 54.13% at floorplan, 61.2% routed | 9, 10 |
-| Routing | signals on M2 to M7, power on M8 and M9 | no router marker, no short or open, 438,308 um of wire | 9 |
-| DRC, LVS | no class of error beyond a stock block's | 0 markers in the judged rules; LVS by tracing passes | 9 |
-| Static IR drop | 2.5% per rail | 1.76% VDD, 2.13% VSS at floorplan with the macro loads; not yet at the workload's power | floorplan analysis |
-| Vt mix | SLVT on at most 35% of cells | 6.2% | 9 |
-| Clock skew | 80 ps across flops and SRAM clock pins | 89.1 ps at SS, 75.9 ps at FF (routed, extracted) | 9 |
-| Insertion delay | 350 ps | 350.8 ps at SS, 244.4 ps at FF (routed, extracted) | 9 |
-| Hold buffers | under 10% of cell area | 9.55% | 9 |
-| Gated flops | at least 90% | 98.6% | 9 |
-| Idle power | at most 15% of full load | 10.4% on the clock-tree netlist with estimated parasitics | 7 |
-| Testbench | every run passes, coverage 90%, mutants | 12 of 12 runs, coverage and mutants pass on commit d340d00 (28 of 30 and 20 of 20 caught in the last recorded count) | CI |
+| Outline | 2:1, long side north-south, 54% | die 123.639 x 247.278 um, 54.13% at floorplan, 62% at the final report | 11 |
+| Routing | signals on M2 to M7, power on M8 and M9 | sign-off's route check passes: no marker, short or open | 11 |
+| DRC, LVS | no class of error beyond a stock block's | 0 markers in the judged rules (65 of 325 windows); LVS by tracing passes | 11 |
+| Static IR drop | 2.5% per rail | 2.75% VDD, 2.88% VSS at 91.5 mW | 11 |
+| Vt mix | SLVT on at most 35% of cells | 7.0% | 11 |
+| Clock skew | 80 ps across flops and SRAM clock pins | 96.1 ps at SS, 101.6 ps at FF (final, extracted) | 11 |
+| Insertion delay | 350 ps | 384.5 ps at SS, 280.1 ps at FF (final, extracted) | 11 |
+| Hold buffers | under 10% of cell area | 10.31% | 11 |
+| Gated flops | at least 90% | 98.6% | 11 |
+| Idle power | at most 15% of full load | 10.7% on the final netlist with extracted parasitics | 11 |
+| Scan shift | every chain shifts on the final netlist | 8 of 8 chains | 11 |
+| Testbench | every run passes, coverage 90%, mutants | bench, gate-level bench, coverage and mutants pass in sign-off | 11 |
 
 Closed: the specification and reference model, the RTL (frozen), the testbench
 with its coverage and mutant checks (no coverage exclusion), the four-state test,
 the constraints by mode, the floorplan, placement, the scripted clock tree with
-repair at both corners, global and detailed routing, the macro supply stacks (DRC
-and the M9 short, run 9), the `pclk` tree's slew, port register skew, the clock
-nets' parasitics, `signoff run --early`, and the floorplan and placement checks.
-Open: clock skew at SS and insertion delay; hold at FF and the shift-mode reset
-paths (the ECO stage, `make eco`, repairs both on the extracted layout but has not
-yet finished on a layout); the sign-off checks not yet run on a layout
-(gate-level bench, equivalence, structure, crossings, power and drop); the
-idle-power and scan-shift checks on a routed netlist; the hand-off views (`make
-views`, written, not yet run). `signoff/pending` lists every open item with its
-figure. With one flat level, flat timing across a hierarchy has nothing to judge.
+repair at both corners, global and detailed routing, the ECO stage in two rounds,
+GDS, and in sign-off: structure, LVS, DRC, routing, crossings, power, the
+gate-level bench, equivalence, clocks (port skew and clock slew), electrical,
+parasitics and the constraints; the idle-power and scan-shift checks on the final
+netlist; the hand-off views (`build/views`: GDS, LEF, Liberty for the slow and
+fast corners, scan-inserted and final netlists, SPEF, SDC of both modes, run 11).
+Open: hold and setup slack (each ECO round routes every net again, clock nets
+too, which moved slack by up to 25 ps after its repair); clock skew, insertion
+delay and the hold-buffer share; static drop; the RTL comparison (`rtl`), which
+finds lk_fabric and bm_req_fabric[3:0] different from the RTL where synthesis
+merged equal registers of the lookup pipe, while equivalence and the gate-level
+bench pass. `signoff/pending` lists every open item with its figure and cause.
+With one flat level, flat timing across a hierarchy has nothing to judge.
 
 Two mutants survive the bench and are known weaknesses: a reload of the held APB
 command while a request waits, which a legal master cannot see, and an egress
@@ -79,7 +83,7 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placement and floorplan checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs alone |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes |
+| `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
 
