@@ -64,9 +64,10 @@ fast corners, scan-inserted and final netlists, SPEF, SDC of both modes, run 11)
 Open: hold and setup slack (each ECO round routes every net again, clock nets
 too, which moved slack by up to 25 ps after its repair); clock skew, insertion
 delay and the hold-buffer share; static drop; the RTL comparison (`rtl`), which
-finds lk_fabric and bm_req_fabric[3:0] different from the RTL where synthesis
-merged equal registers of the lookup pipe, while equivalence and the gate-level
-bench pass. `signoff/pending` lists every open item with its figure and cause.
+finds lk_fabric and bm_req_fabric[3:0] different from the RTL while it leaves
+the same register unpaired under its two names (lk_fabric, u_lookup.result_fabric)
+and registers of identical names unpaired; equivalence and the gate-level bench
+pass, and no own check stands in yet. `signoff/pending` lists every open item with its figure and cause.
 With one flat level, flat timing across a hierarchy has nothing to judge.
 
 Two mutants survive the bench and are known weaknesses: a reload of the held APB
