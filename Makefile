@@ -23,8 +23,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Threads of each stage
 # Results repeat exactly only at a fixed thread count, so each stage's count is
-# pinned here and hashed into its stamp. Detailed routing, in the route stage and
-# again in the ECO's full reroute, takes most of the run.
+# pinned here and hashed into its stamp. Detailed routing in the route stage
+# takes most of the run.
 THREADS = 8
 THREADS_route = 12
 THREADS_eco = 12

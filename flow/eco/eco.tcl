@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, in two rounds
 # Each round extracts the routed database's parasitics, repairs on them, and
-# routes the design again. Run through the flow's run target with
-# VFF_ECO_ROUND set:
+# routes the nets that the repair changed. Run through the flow's run target
+# with VFF_ECO_ROUND set:
 #   clock (make eco): reads 5_route_base.odb (the routed database as the flow
 #     left it), balances the clk tree again, repairs hold, slew and the
 #     shift-mode reset paths, and writes 5_4_eco.odb.
@@ -11,6 +11,9 @@
 # while hold is repaired, so their wire delay is missing from the capture
 # clocks: on run 10 the clock round left -17.5 ps of hold at FF on flops whose
 # groups it had delayed. The hold round repairs with all of them extracted.
+# Up to run 11 each round routed every signal net again, which moved clock
+# arrivals and slack by up to 25 ps after the repair; the rounds now keep the
+# wires of every net that the edits leave alone.
 
 set round $::env(VFF_ECO_ROUND)
 if {$round eq "clock"} {
@@ -33,18 +36,22 @@ source [file join $eco_dir clock_balance.tcl]
 
 # Hold margin of the repair
 # Sign-off extracts the layout again with the same rules; the flow's extraction
-# gave sign-off's slack to 0.1 ps on run 8's layout. The design is routed again
-# after the repair, which moved slack by up to 7 ps elsewhere, so 8 ps are left
-# in the clock round. The hold round leaves 12: the clock round's reroute moved
-# hold by up to 25 ps at the flops whose clock it had changed (run 10).
-set hold_margin [expr {$round eq "clock" ? 8 : 12}]
+# gave sign-off's slack to 0.1 ps on run 8's layout. The clock round leaves
+# 8 ps, since the nets of its clock edits have no parasitics while it repairs.
+# The hold round leaves 6 ps for the wires of its own new buffers: it routes
+# only the nets that it changes, and every other net keeps its extracted wire.
+# (Up to run 11 the hold round left 12 ps against a full reroute, and hold
+# buffers reached 10.31% of cell area.)
+set hold_margin [expr {$round eq "clock" ? 8 : 6}]
 
 # Setup margin of the reset paths in shift mode
 set shift_setup_margin 20
 
 # Setup margin of the functional mode in the hold round
-# The clock round's reroute left -1.1 ps on two clock-gate enables (run 10).
-set setup_margin 10
+# The clock round's full reroute left -1.1 ps on two clock-gate enables in
+# run 10, and the hold round's -9.9 ps in run 11; with only the changed nets
+# routed again, 8 ps are left for the new buffers' wires.
+set setup_margin 8
 
 # Balancing: the window below the latest flop, the tolerance over the latest
 # unpadded flop, and the SRAM lead on the flop mean, as at the tree
@@ -123,30 +130,107 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# The edits, legalization, and routing of the whole design again
-# A detailed route of only the changed nets on the routed database had 727,213
-# markers halfway through its first pass (run 9 trial), so every signal wire is
-# destroyed and the design is routed again from new global routes.
-proc eco_reroute {} {
+# Placement and connectivity before the edits
+# The ECO routes only what its edits change: every net whose pins changed, and
+# every net of a cell that is new, resized or moved. The rest keep their wires,
+# the clock nets among them. Run 11 routed every signal net again after the
+# repair, and that moved clock arrivals and slack by up to 25 ps.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_snapshot {} {
   set block [ord::get_db_block]
-  set destroyed 0
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [eco_inst_state $inst]
+  }
+  set nets [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    dict set nets [$net getName] [eco_net_pins $net]
+  }
+  return [list $insts $nets]
+}
+
+# Legalize, and count the cells that it moved
+# Locking the unchanged cells, so that only new and resized cells move, failed
+# legalization on a small trial design (DPL-0036 for 35 of 39 new buffers,
+# with a third of the rows free); the legalizer moves few cells near each new
+# one, and the nets of every moved cell are routed again.
+proc eco_legalize {snapshot} {
+  set insts [lindex $snapshot 0]
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [eco_inst_state $inst]
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $before $name] ne [eco_inst_state $inst]} {
+      incr moved
+    }
+  }
+  puts "eco: legalization moved $moved cells that were placed before the edits"
+}
+
+# The nets to route again, against the snapshot
+proc eco_changed_nets {snapshot} {
+  lassign $snapshot insts nets
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq [eco_inst_state $inst]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  puts "eco: $cells cells new, resized or moved; [dict size $changed] nets changed"
+  return [dict keys $changed]
+}
+
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "eco: $destroyed signal wires destroyed"
-  set access {}
-  append_env_var access dbProcessNode -db_process_node 1
-  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  return $destroyed
+}
 
-  # The flow's detailed-route arguments (scripts/detail_route.tcl of the flow)
+# The flow's detailed-route arguments (scripts/detail_route.tcl of the flow)
+proc eco_detailed_route {} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -156,29 +240,78 @@ proc eco_reroute {} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$arguments -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that the edits did not touch: the wires of the named cells' nets are then
+  # destroyed and the route is run again, twice at most.
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$arguments -verbose 1} message]} {
+      return
+    }
+    if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach word [regexp -all -inline {[^ \t\n/]+} $message] {
+      set inst [$block findInst $word]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    if {![llength $nets]} {
+      error "eco: no cell named in '$message'"
+    }
+    puts "eco: $message; [eco_destroy_wires $nets] wires destroyed, routing again"
+  }
+}
+
+# Route the changed nets: new global routes for them, then the detailed router,
+# which keeps the wires that are there
+proc eco_route {snapshot} {
+  set changed [eco_changed_nets $snapshot]
+  puts "eco: [eco_destroy_wires $changed] wires of changed nets destroyed"
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set block [ord::get_db_block]
+  set unguided 0
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+        && ![llength [$net getGuides]]} {
+      incr unguided
+      puts "eco: changed net $name has no global route"
+    }
+  }
+  if {$unguided} {
+    error "eco: $unguided changed nets have no global route"
+  }
+  eco_detailed_route
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
 }
 
-# The clock round's database keeps the global routes of its reroute, and the
-# resizer estimates the nets that it changes from them: in the hold round of
-# run 11 the shift-mode repair stopped on one (RSZ-0074, a route to 1 of 5
-# pins). They are cleared, which did not prevent it (see the shift repair).
-if {$round eq "hold"} {
-  foreach net [[ord::get_db_block] getNets] {
-    $net clearGuides
-  }
-}
-
 # Parasitics from the routed wires
-eco_extract ${output}_before
+# They are extracted in a session of their own, because extract_parasitics
+# drops the router's minimum-area patches from the database in memory, and
+# the wires that this round keeps must keep them.
+set spef $::env(RESULTS_DIR)/${output}_before.spef
+exec env VFF_EXTRACT_INPUT=$input VFF_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
+  [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 eco_report before
 
 # Edits on those parasitics: the clk tree (clock round), then hold and slew
 remove_fillers
+set snapshot [eco_snapshot]
+global_route -start_incremental
 if {$round eq "clock"} {
   eco_clock::balance $window $tolerance $sram_lead
 }
@@ -197,9 +330,8 @@ if {$round eq "hold"} {
 # at sign-off, against the same 1 ns bound. It missed by 32 ps at SS on run 9.
 # With test_mode at 1 the repair sees those paths; 20 ps cover the new routes.
 # Only the clock round repairs them: shift-mode setup passed sign-off after it
-# (run 10), and in the hold round this repair stopped on a changed net that the
-# resizer estimated from global routes (RSZ-0074, run 11), with the database's
-# global routes cleared.
+# (run 10), and in the hold round of run 11 this repair stopped on a changed
+# net that the resizer estimated from global routes (RSZ-0074).
 if {$round eq "clock"} {
   set_case_analysis 1 [get_ports test_mode]
   report_worst_slack -max
@@ -210,7 +342,7 @@ if {$round eq "clock"} {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+eco_legalize $snapshot
 check_placement -verbose
 if {[info exists ::env(VFF_ECO_STOP_BEFORE_ROUTE)]} {
   orfs_write_db $::env(RESULTS_DIR)/${output}_placed.odb
@@ -219,7 +351,7 @@ if {[info exists ::env(VFF_ECO_STOP_BEFORE_ROUTE)]} {
 }
 
 # Route, fill and connect
-eco_reroute
+eco_route $snapshot
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
