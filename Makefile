@@ -160,12 +160,15 @@ ci:
 	$(MAKE) --no-print-directory early
 
 # The project's own checks of the targets that sign-off does not measure
+# Each runs even when one before it fails, and the target fails if any did.
 .PHONY: own_checks
 own_checks: final
-	scripts/clock_summary.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef
-	scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
-	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/vff_scan_chains.txt
-	tests/fourstate/run.sh
+	status=0; \
+	scripts/clock_summary.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef || status=1; \
+	scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/vff_scan_chains.txt || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	exit $$status
 
 # Run both, then fail if either failed
 signoff: final

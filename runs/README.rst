@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner (setup) and the
 fast corner (hold), from the flow's own reports with the flow SDC, unless the
-record says sign-off; runs 8 to 11 give sign-off's figures on extracted
-parasitics (run 9: shift mode's setup; runs 10 and 11: the worst hold at the
+record says sign-off; runs 8 to 12 give sign-off's figures on extracted
+parasitics (run 9: shift mode's setup; runs 10 to 12: the worst hold at the
 corner named under it). Area is standard cells and macros (from run 10 on, the
 final report's design area). A record (.rst) beside this table gives the cause
 and the fix where a run decided something. runs/signoff.csv holds the figures
@@ -33,4 +33,6 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
     round, whole sign-off                                             (SS)              (deck)
 11  ECO hold round, whole sign-off   final      -9.9     -0.047     -16.9    0        0         18,255     11_eco_hold_round.rst
                                                                     (FF)              (deck)
+12  Clean build to sign-off, ECO     final      +8.8     0          +3.9     0        0         18,233     12_clean_build_and_changed_net_eco.rst
+    of the changed nets only                                        (SS)              (deck)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
