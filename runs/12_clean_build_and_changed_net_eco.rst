@@ -130,9 +130,12 @@ The project's own checks
 ------------------------
 
 `make signoff` stopped its own checks at the first failure (the clock
-summary), so idle power, scan shift and four-state did not run in it. The
-own_checks target now runs all four and fails at the end. They were run by
-hand on the same database:
+summary), so idle power, scan shift and four-state did not run in it; they
+were first run by hand on the same database. The own_checks target now runs
+all four and fails at the end. A second `make signoff` in the same clone, on
+commit 8b315c0, kept every stage (inputs unchanged), ran the whole sign-off
+again (SIGNOFF OPEN, 26 passed, the record check among them; open: rtl, ir)
+and then all four own checks, with the figures below (33 min):
 
 ========================= ============== ============== ==========
 Figure                    SS             FF             Target
@@ -173,7 +176,6 @@ What follows
   repair at global route and 157 from the ECO. Followed to the pins that they
   end on in the final database, 8,214 of the 12,069 feed scan inputs (SI):
   the chains are stitched by placement before the tree, so a hop often
-  crosses from a late branch to an early one. Stitching again after the tree,
-  flops of one leaf together and leaves in falling order of arrival, should
-  remove most of them.
+  crosses from a late branch to an early one. Run 13 stitches them again
+  after the tree.
 - The rtl check's pairing of the lookup's fabric register.

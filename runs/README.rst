@@ -35,4 +35,6 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
                                                                     (FF)              (deck)
 12  Clean build to sign-off, ECO     final      +8.8     0          +3.9     0        0         18,233     12_clean_build_and_changed_net_eco.rst
     of the changed nets only                                        (SS)              (deck)
+13  Scan chains stitched again       global     +0.1     0          +6.7     0        not run   17,691     13_scan_order_after_the_tree.rst
+    after the tree (trial)           route
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

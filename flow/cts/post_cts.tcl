@@ -22,6 +22,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Stitch the scan chains again by leaf and arrival
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair slew on the enables of the copied leaf gates
 repair_design
 

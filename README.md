@@ -22,10 +22,16 @@ and the egress lanes on the east.
 The design is **not signed off**. The figures come from run 12
 (`runs/12_clean_build_and_changed_net_eco.rst`): `make signoff` from a fresh
 clone of commit e56452c with an empty build folder, through every stage to GDS
-and the whole sign-off in one invocation, on the frozen RTL of commit d340d00.
+and the whole sign-off in one invocation, on the frozen RTL of commit d340d00
+(a second `make signoff` there, on commit 8b315c0, kept every stage and ran the
+sign-off and all the project's own checks again: SIGNOFF OPEN).
 Every sign-off check passes but static drop and the RTL comparison, setup and
 hold included in both modes at every corner; the project's own checks miss
-insertion delay, skew at FF and the hold-buffer share.
+insertion delay, skew at FF and the hold-buffer share. The flow of the current
+commit also stitches the scan chains again after the clock tree, which cut the
+hold buffers at global route from 11,883 to 4,758 (run 13,
+`runs/13_scan_order_after_the_tree.rst`); that change has been judged at
+global route only and has not yet been taken to sign-off.
 
 RTL freeze: declared at commit d340d00 (the last RTL change, for the review case
 of grants while `bm_up` is low). `FABRICS` = 16, 45,153 cells at synthesis, die
