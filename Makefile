@@ -33,7 +33,8 @@ threads = $(or $(THREADS_$(1)),$(THREADS))
 
 # Stage inputs
 # Each stage is stamped with a hash of its inputs' content and of the stage
-# before it, so a kept build folder is reused only where nothing changed.
+# before it, so a kept build folder is reused only where nothing changed. Paths
+# in the hash count from the checkout, which may lie anywhere.
 VERILOG_FILES = $(filter %.v,$(shell MAKEFLAGS= $(ORFS) -s print-VERILOG_FILES))
 SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/floorplan.mk \
 	$(wildcard flow/synth/*) flow/sdc/vff_slice_flow.sdc
@@ -48,7 +49,7 @@ SETTINGS = $(FLOW_HOME) $(DONT_USE_CELLS) $(shell yosys -V) $(shell openroad -ve
 # $(6) a command to run after them
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( { $(if $(2),cat $(STAMPS)/$(2).hash;) echo '$(SETTINGS) threads $(call threads,$(1))'; sha256sum /dev/null $(3); } \
+	@hash=$$( { $(if $(2),cat $(STAMPS)/$(2).hash;) echo '$(SETTINGS) threads $(call threads,$(1))'; sha256sum /dev/null $(patsubst $(CURDIR)/%,%,$(3)); } \
 		| sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
@@ -131,7 +132,7 @@ views: final
 	@echo "views: $(VIEWS)"
 
 # Checks
-.PHONY: bench fourstate check_place check_floorplan early ci signoff
+.PHONY: bench fourstate check_place check_floorplan floorplan_drop power_sources early ci signoff
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
@@ -141,6 +142,16 @@ fourstate:
 check_place: global_place
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(ORFS) NUM_CORES=$(THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+# Static drop of the floorplan's grid at the sizing density, with the macro loads
+floorplan_drop: floorplan
+	$(ORFS) NUM_CORES=$(THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_drop.tcl \
+		RUN_LOG_NAME_STEM=floorplan_drop
+
+# Feed points under the bumps for [power] in signoff/vff_slice.toml
+power_sources: floorplan
+	$(ORFS) NUM_CORES=$(THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_sources.tcl \
+		RUN_LOG_NAME_STEM=power_sources | sed -n '/^\[power\]/,$$p'
 
 # The tap rule of the floorplan check needs cells on rows, so it reads the legalized database.
 check_floorplan: place

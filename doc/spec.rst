@@ -736,10 +736,13 @@ The standard-cell rails on M1 and M2 are tied to a mesh of straps on M8 and M9, 
 are the only supply straps. M2 and M8 run the same way, and an M8 strap over a rail of
 the other net would cut that rail off from every stack. The M8 straps, 0.10 um wide,
 therefore run halfway between each pair of rails, with the nets alternating. The M9
-straps are 3.9 um wide and repeat every 10 um for each net. The rails join the mesh by
-via stacks under the M9 straps, and a script draws the stacks from the M4 supply pins of
-the macros to M9. Every stack has 3 cuts a layer at 0.114 um pitch. Signals are routed on
-M2 to M7, and M1 stays inside the cells.
+straps are 3.9 um wide and repeat every 10 um for each net, placed so that two straps of
+a bump's net run under each bump, 5 um either side of its centre. The rails join the mesh
+by via stacks under the M9 straps, and a script draws the stacks from the M4 supply pins
+of the macros to M9. Every stack has 3 cuts a layer at 0.114 um pitch. The M8 straps
+that cross a macro are cut only around those stacks, 0.12 um clear of their M8
+enclosure, and run on over the macro elsewhere. Signals are routed on M2 to M7, and M1
+stays inside the cells.
 
 The drop is analysed with feed points on the M9 straps under the chip's bumps. The
 integration assumption is a 16 um pad every 50 um in both directions for each rail, with
@@ -749,5 +752,9 @@ the two rails offset by 25 um. The budget is 2.5% of the supply on each rail (17
 The straps are sized for 3.5 W/mm2. At 0.7 V this is 5 A/mm2, or 12.5 mA for the
 50 x 50 um area that one bump feeds on each rail. The drop is analysed at that density
 over the core, 103.5 mW, with the macro loads in place. The macros take 60 mW (4 mW for
-each 256x64 macro and 3 mW for each 64x64 macro), and the cells take 43.5 mW. At
-floorplan the drop was 1.76% on VDD and 2.13% on VSS. It is analysed again at sign-off.
+each 256x64 macro and 3 mW for each 64x64 macro), and the cells take 43.4 mW.
+``make floorplan_drop`` runs this analysis. On the floorplan of run 15 the drop is
+1.22% on VDD and 2.07% on VSS. With one strap under each bump and the M8 straps cut
+across the whole width of each macro (run 14), it was 1.89% and 2.53%, and sign-off
+read 2.75% and 2.88% at the full load of the workload (run 12). It is analysed again at
+sign-off.

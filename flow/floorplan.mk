@@ -42,6 +42,8 @@ export VFF_M8_WIDTH     = 0.1
 export VFF_M9_WIDTH     = 3.9
 export VFF_M9_PITCH     = 10
 export VFF_MACRO_STACKS = 3
+# Half width of a stack's M8 enclosure, which the M8 keep-outs allow for
+export VFF_STACK_M8_HALF = 0.141
 export VFF_PAD_PITCH    = 50
 export VFF_PAD_SIZE     = 16
 export VFF_PAD_OFFSET   = 25

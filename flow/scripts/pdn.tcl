@@ -13,11 +13,13 @@ set m9_width $::env(VFF_M9_WIDTH)
 set m9_pitch $::env(VFF_M9_PITCH)
 
 # line the M9 straps up with the pads
-# Each pad then sits over a strap of its own net, since the rails' offset is
-# an odd multiple of half the strap pitch. pdngen takes a strap's offset at
-# its centre.
+# Two straps of a pad's net stand under it, half a pitch either side of its
+# centre, and the same holds for the other rail's pads, since the rails'
+# offset is an odd multiple of half the strap pitch. With one strap centred
+# under each pad, the feed was half as wide and the drop at the floorplan 41%
+# higher on VDD. pdngen takes a strap's offset at its centre.
 lassign [lindex [vff_pads VDD] 0] pad_x pad_y
-set m9_offset [expr {fmod($pad_x - $core_x0, $m9_pitch)}]
+set m9_offset [expr {fmod($pad_x - $m9_pitch / 2.0 - $core_x0, $m9_pitch)}]
 if {$m9_offset < 0} {
   set m9_offset [expr {$m9_offset + $m9_pitch}]
 }
@@ -34,33 +36,72 @@ for {set y [expr {$core_y0 + $row_h / 2.0}]} {$y < $core_y1} {set y [expr {$y + 
 }
 
 # keep the M8 straps off the macros' pin stacks
-# The stacks on the macros' M4 supply pins are added after pdngen. These
-# blockages, half a stack pad plus M8 spacing each side of a pin row, cut the
-# straps that would cross one, and are removed with the stacks.
+# The stacks on the macros' M4 supply pins are added after pdngen, under the
+# centre of each M9 strap of the pin's net. These blockages, the stacks' M8 bar
+# plus M8 spacing around each such crossing, cut the straps only there, and are
+# removed with the stacks. Blockages across the whole macro cut every strap over
+# the zoning columns, which left the lookup spine and the east band fed only
+# from the ends of the straps (the floorplan drop map of run 14).
 set m8 [[[ord::get_db] getTech] findLayer M8]
 set clearance [expr {round((0.02 + 0.04) * $dbu)}]
+# The ends of cut straps face the bar. The deck wants 80 nm before an end
+# 100 nm wide and 120 nm before one up to 500 nm (M8.S.5, M8.S.6).
+set end_spacing [expr {round(0.12 * $dbu)}]
+set stack_pitch [expr {round(0.6 * $dbu)}]
+set stack_half [expr {round($::env(VFF_STACK_M8_HALF) * $dbu)}]
+set strap_half [expr {round($m9_width / 2.0 * $dbu)}]
+set pitch_dbu [expr {round($m9_pitch * $dbu)}]
+set first_centre(VDD) [expr {round(($core_x0 + $m9_offset) * $dbu)}]
+set first_centre(VSS) [expr {$first_centre(VDD) + $pitch_dbu / 2}]
+set margin [expr {round(0.2 * $dbu)}]
 set keepouts 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set flipped [expr {[$inst getOrient] in {MX R180}}]
-  set height [[$inst getMaster] getHeight]
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
+  set flipped_x [expr {[$inst getOrient] in {MY R180}}]
+  set flipped_y [expr {[$inst getOrient] in {MX R180}}]
+  foreach mterm [$master getMTerms] {
+    set net_name [expr {[$mterm getSigType] eq "POWER" ? "VDD" : [$mterm getSigType] eq "GROUND" ? "VSS" : ""}]
+    if {$net_name eq ""} {
       continue
     }
     foreach mpin [$mterm getMPins] {
       foreach geometry [$mpin getGeometry] {
+        set x0 [$geometry xMin]
+        set x1 [$geometry xMax]
+        if {$flipped_x} {
+          lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+        }
+        set x0 [expr {[$box xMin] + $x0 + $margin}]
+        set x1 [expr {[$box xMin] + $x1 - $margin}]
         set center [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
-        if {$flipped} {
-          set center [expr {$height - $center}]
+        if {$flipped_y} {
+          set center [expr {[$master getHeight] - $center}]
         }
         set center [expr {[$box yMin] + $center}]
-        odb::dbObstruction_create $block $m8 [$box xMin] [expr {$center - $clearance}] \
-          [$box xMax] [expr {$center + $clearance}]
-        incr keepouts
+
+        # place the stacks' bar as pdn_post.tcl will
+        set step [expr {max(0, ($x0 - $first_centre($net_name) - $strap_half) / $pitch_dbu)}]
+        for {set strap_x [expr {$first_centre($net_name) + $step * $pitch_dbu}]} {$strap_x - $strap_half <= $x1} {incr strap_x $pitch_dbu} {
+          if {$strap_x - $stack_half < $x0 || $strap_x + $stack_half > $x1} {
+            continue
+          }
+          set lo [expr {max($strap_x - $strap_half + $margin, $x0)}]
+          set hi [expr {min($strap_x + $strap_half - $margin, $x1)}]
+          if {$lo > $hi} {
+            continue
+          }
+          set count [expr {min(($hi - $lo) / $stack_pitch + 1, $::env(VFF_MACRO_STACKS))}]
+          set start [expr {($lo + $hi - ($count - 1) * $stack_pitch) / 2}]
+          set bar_lo [expr {min($strap_x, $start) - $stack_half - $end_spacing}]
+          set bar_hi [expr {max($strap_x, $start + ($count - 1) * $stack_pitch) + $stack_half + $end_spacing}]
+          odb::dbObstruction_create $block $m8 $bar_lo [expr {$center - $clearance}] \
+            $bar_hi [expr {$center + $clearance}]
+          incr keepouts
+        }
       }
     }
   }

@@ -95,6 +95,9 @@ dict for {net_name fill} $patches {
 if {$m8_half == 0} {
   utl::error FLW 942 "The rail stack has no M8 patch."
 }
+if {$m8_half != round($::env(VFF_STACK_M8_HALF) * $dbu)} {
+  utl::error FLW 943 "The stack's M8 patch is [expr {$m8_half / double($dbu)}] um wide each side, not VFF_STACK_M8_HALF."
+}
 set added 0
 set lonely 0
 foreach inst [$block getInsts] {
