@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner (setup) and the
 fast corner (hold), from the flow's own reports with the flow SDC, unless the
 record says sign-off; runs 8 to 12 give sign-off's figures on extracted
-parasitics (run 9: shift mode's setup; runs 10 to 12: the worst hold at the
-corner named under it). Area is standard cells and macros (from run 10 on, the
+parasitics (run 9: shift mode's setup; runs 10 to 12 and 14: the worst hold
+at the corner named under it). Area is standard cells and macros (from run 10 on, the
 final report's design area). A record (.rst) beside this table gives the cause
 and the fix where a run decided something. runs/signoff.csv holds the figures
 of the last whole sign-off run made with --record; the command writes it.
@@ -37,4 +37,6 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
     of the changed nets only                                        (SS)              (deck)
 13  Scan chains stitched again       global     +0.1     0          +6.7     0        not run   17,691     13_scan_order_after_the_tree.rst
     after the tree (trial)           route
+14  Chains after the tree, clean     final      +21.9    0          +6.3     0        0         17,724     14_scan_order_to_signoff.rst
+    build to sign-off                                                 (FF)              (deck)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
