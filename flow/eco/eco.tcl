@@ -243,18 +243,25 @@ proc eco_detailed_route {} {
   # The router can stop on a pin without an access point (DRT-1231) on a net
   # that the edits did not touch: the wires of the named cells' nets are then
   # destroyed and the route is run again, twice at most.
+  # The error carries only its code, so the router's log is read for the pin.
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$arguments -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                         -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$arguments -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
       error $message
     }
     set nets {}
-    foreach word [regexp -all -inline {[^ \t\n/]+} $message] {
-      set inst [$block findInst $word]
+    foreach {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -264,9 +271,9 @@ proc eco_detailed_route {} {
       }
     }
     if {![llength $nets]} {
-      error "eco: no cell named in '$message'"
+      error "eco: $message names no cell of the design in the router's log"
     }
-    puts "eco: $message; [eco_destroy_wires $nets] wires destroyed, routing again"
+    puts "eco: $message on [lsort -unique $nets]; [eco_destroy_wires $nets] wires destroyed, routing again"
   }
 }
 
