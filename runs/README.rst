@@ -3,12 +3,13 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner (setup) and the
 fast corner (hold), from the flow's own reports with the flow SDC, unless the
-record says sign-off; runs 8 to 12 give sign-off's figures on extracted
-parasitics (run 9: shift mode's setup; runs 10 to 12 and 14: the worst hold
-at the corner named under it). Area is standard cells and macros (from run 10 on, the
-final report's design area). A record (.rst) beside this table gives the cause
-and the fix where a run decided something. runs/signoff.csv holds the figures
-of the last whole sign-off run made with --record; the command writes it.
+record says sign-off; runs 8 to 12, 14 and 15 give sign-off's figures on
+extracted parasitics (run 9: shift mode's setup; runs 10 to 12, 14 and 15: the
+worst hold at the corner named under it). Area is standard cells and macros
+(from run 10 on, the final report's design area). A record (.rst) beside this
+table gives the cause and the fix where a run decided something.
+runs/signoff.csv holds the figures of the last whole sign-off run made with
+--record; the command writes it.
 
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
 No  Run                              Stage      WNS ps   TNS ns     Hold ps  Overflow DRC count Area um2   Record
@@ -39,4 +40,6 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
     after the tree (trial)           route
 14  Chains after the tree, clean     final      +21.9    0          +6.3     0        0         17,724     14_scan_order_to_signoff.rst
     build to sign-off                                                 (FF)              (deck)
+15  Two M9 straps under each bump,   final      +27.7    0          +6.1     0        0         17,634     15_grid_for_static_drop.rst
+    M8 cut only at macro stacks                                       (FF)              (deck)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
