@@ -125,14 +125,16 @@ First review
      - Medium
      - LVT is the first Vt for flops, clock buffers and gates (about 305 ps), with at
        most one buffer between root and leaf gates.
-     - insertion delay measured by the clock-tree script (clock-tree stage, not yet run)
+     - scripts/clock_summary.sh on the final layout: 353.2 ps at SS in run 15, still
+       open against 350 ps
    * - **IR drop from the macros.** 60 mW of macros is about 2.2 W/mm2 over the core and
        over 3 W/mm2 over the zoning columns, about 1.75% of drop before any standard
        cell.
      - Medium
      - Straps sized for 3.5 W/mm2, and the drop analysed at floorplan with the macro
        loads in place.
-     - drop analysis at floorplan, then the ``signoff`` ir check
+     - ``make floorplan_drop`` (1.22% VDD, 2.07% VSS in run 15), then the ``signoff``
+       ir check (2.29% VDD, 1.65% VSS in run 15)
    * - **More than 16 fabrics.** At 24 fabrics six domain macros need a third row in the
        cap, which leaves 20 um for both bands, and 12 um at 32 fabrics.
      - Medium
@@ -262,5 +264,5 @@ specification alone, in the same way as the plan.
        about 20 ps at FF, short of the 55 ps hold of the typical-only SRAM view.
      - Low
      - None needed: hold repair at FF buffers these inputs, within the 10% budget of
-       hold buffers (7.2% in run 6).
+       hold buffers (7.2% in run 6, 4.02% on the final layout of run 15).
      - clock-tree stage, scripts/clock_summary.sh

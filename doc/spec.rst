@@ -756,5 +756,5 @@ each 256x64 macro and 3 mW for each 64x64 macro), and the cells take 43.4 mW.
 ``make floorplan_drop`` runs this analysis. On the floorplan of run 15 the drop is
 1.22% on VDD and 2.07% on VSS. With one strap under each bump and the M8 straps cut
 across the whole width of each macro (run 14), it was 1.89% and 2.53%, and sign-off
-read 2.75% and 2.88% at the full load of the workload (run 12). It is analysed again at
-sign-off.
+read 2.75% and 2.88% at the full load of the workload (run 12). At sign-off on the
+final layout of run 15, at 91.0 mW, it is 2.29% on VDD and 1.65% on VSS.
