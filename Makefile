@@ -132,12 +132,16 @@ views: final
 	@echo "views: $(VIEWS)"
 
 # Checks
-.PHONY: bench fourstate check_place check_floorplan floorplan_drop power_sources early ci signoff
+.PHONY: bench fourstate rtl_fabric check_place check_floorplan floorplan_drop power_sources early ci signoff
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 fourstate:
 	tests/fourstate/run.sh
+
+# Bit 4 of the lookup's fabric index, proved 0 on the RTL
+rtl_fabric:
+	tests/rtl_fabric/run.sh
 
 check_place: global_place
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(ORFS) NUM_CORES=$(THREADS) run \

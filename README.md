@@ -70,11 +70,11 @@ and scan-shift checks on the final netlist; the hand-off views (`make views`).
 Open: insertion delay (353.2 ps at SS against 350 ps); the RTL comparison
 (`rtl`), which finds lk_fabric and bm_req_fabric[3:0] different from the RTL.
 There lk_fabric is the lookup's result_fabric, whose bit 4 has no reset, is only
-ever loaded with 0, and was removed by synthesis, so the check may start it at
-1, and the admission and egress differences follow from that state. The
-lookup's result_route and result_cause and 167 undecided registers are not
-explained by it, and no own check stands in. Equivalence and the gate-level
-bench pass. `signoff/pending` lists every open item with its figure and cause.
+ever loaded with 0 (`make rtl_fabric` proves it on the RTL), and was removed by
+synthesis, so the check may start it at 1, and the admission and egress
+differences follow from that state. The lookup's result_route and result_cause
+and 167 undecided registers are not explained by it, and no own check stands
+in. Equivalence and the gate-level bench pass. `signoff/pending` lists every open item with its figure and cause.
 With one flat level, flat timing across a hierarchy has nothing to judge.
 
 Two mutants survive the bench and are known weaknesses: a reload of the held APB
@@ -94,6 +94,7 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 | `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (2 h 1 min from an empty build folder on 15 cores, run 14) |
+| `make rtl_fabric` | the proof on the RTL that bit 4 of the lookup's fabric index is always 0 |
 | `make floorplan_drop` | the static drop of the floorplan's grid at 3.5 W/mm2 with the macro loads |
 | `make power_sources` | the feed points under the bumps, as `[power]` in `signoff/vff_slice.toml` holds them |
 
