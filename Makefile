@@ -168,6 +168,7 @@ early: place
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory rtl_fabric
 	$(MAKE) --no-print-directory global_place
 	$(MAKE) --no-print-directory check_place
 	$(MAKE) --no-print-directory place

@@ -90,7 +90,7 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placement and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state test, the fabric-bit proof, the flow through placement, the placement and floorplan checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs alone |
 | `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
