@@ -74,8 +74,9 @@ ever loaded with 0 (`make rtl_fabric` proves it on the RTL), and was removed by
 synthesis, so the check may start it at 1, and the admission and egress
 differences follow from that state. The lookup's result_route and result_cause
 and 167 undecided registers are not explained by it, and no own check stands
-in. Equivalence and the gate-level bench pass. `signoff/pending` lists every
-open item with its figure and cause. With one flat level, flat timing across a
+in. Equivalence and the gate-level bench pass. The size limit (cells = 100000)
+is twice the planned size of about 50,000 cells, which only loosens it.
+`signoff/pending` lists every open item with its figure and cause. With one flat level, flat timing across a
 hierarchy has nothing to judge.
 
 Two mutants survive the bench and are known weaknesses: a reload of the held APB
