@@ -116,41 +116,89 @@ proc eco_clock_slew {clock limit} {
   puts "eco: clock slew of $clock: [dict size $drivers] drivers over $limit ps"
 }
 
-# Buffer the data nets whose loads see slow edges on the extracted wires
+# Repair the data nets whose loads see slow edges on the extracted wires
 # The resizer of this session has no wire estimate of its own (EST-0027), so
 # its slew repair found 1 of the 20 pins that the timer, which reads the
-# extracted wires, put over sign-off's 320 ps in run 17. Each such net gets a
-# buffer beside its driver, to drive the wire in its place, which the round
-# then routes.
+# extracted wires, put over sign-off's 320 ps in run 17. In run 19 a BUFx4f
+# beside each driver made two nets slower, not faster: the scan enable branch
+# place7240 (a BUFx5, 63 loads) went from under 320 ps to 347 ps behind the
+# weaker buffer, and the test_mode net, driven by its port, was passed over,
+# which left the shift repair's NAND2 copies at 439 ps. So a buffer driver
+# below x12 is resized to BUFx12 (the x12 with the small input, 1.16 fF),
+# and any other driver, a port among them, gets a BUFx12 beside it that
+# drives all the loads. Hold buffers are not resized, since that would take
+# away the delay that they add.
 set data_slew_limit 290
-proc eco_data_slew {limit} {
+proc eco_slow_nets {limit} {
   set block [ord::get_db_block]
   set nets [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set sta_net [get_nets -of_objects $pin]
+    set net [$block findNet [get_full_name $sta_net]]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set nets [$net getName] $net
+    set name [$net getName]
+    if {![dict exists $nets $name] || $slew > [lindex [dict get $nets $name] 0]} {
+      dict set nets $name [list $slew $sta_net]
+    }
   }
+  return $nets
+}
+
+proc eco_data_slew {limit tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [eco_slow_nets $limit]
   set inserted 0
-  dict for {name net} $nets {
+  set resized 0
+  dict for {name item} $nets {
+    lassign $item slew sta_net
+    set net [$block findNet $name]
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL"} continue
-    lassign [clock_tree::pin_location $driver] x y
-    set dbu [$block getDbUnitsPerMicron]
+    set loads [get_pins -of_objects $sta_net -filter "direction==input"]
+    set port NULL
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port $bterm
+      }
+    }
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] && $strength < 12 \
+          && ![string match hold* [$inst getName]]} {
+        replace_cell [$inst getName] BUFx12_ASAP7_75t_$vt
+        incr resized
+        puts "eco: data slew [format %.1f $slew] ps on $name: driver [$inst getName] $master resized to BUFx12_ASAP7_75t_$vt"
+        continue
+      }
+      lassign [clock_tree::pin_location $driver] x y
+      set from "[$inst getName] ($master)"
+    } elseif {$port ne "NULL"} {
+      set box [$port getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set from "port [$port getName]"
+    } else {
+      puts "eco: data slew [format %.1f $slew] ps on $name, which has no driver"
+      continue
+    }
+    if {![llength $loads]} continue
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
-    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
+    insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_slew${tag}_$inserted -net_name eco_slew${tag}_${inserted}_net
+    puts "eco: data slew [format %.1f $slew] ps on $name: eco_slew${tag}_$inserted beside $from drives its [llength $loads] loads"
     incr inserted
   }
-  puts "eco: data slew over $limit ps on [dict size $nets] nets, $inserted buffers inserted"
+  puts "eco: data slew over $limit ps on [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted"
+  return [dict size $nets]
 }
 
 proc eco_report {label} {
@@ -391,7 +439,7 @@ if {$round eq "clock"} {
 
 # Slow edges on the extracted wires
 if {$round eq "hold"} {
-  eco_data_slew $data_slew_limit
+  eco_data_slew $data_slew_limit 0
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -404,8 +452,37 @@ if {[info exists ::env(VFF_ECO_STOP_BEFORE_ROUTE)]} {
   exit
 }
 
-# Route, fill and connect
+# Route, then check the slew again on the new wires
+# The nets that the round changed had no parasitics when their slew was
+# judged: in run 19 the hold round's own buffers left 67 pins over sign-off's
+# 320 ps, seen only in the round's final report. So the routed database is
+# extracted again, and while any pin is over the limit, its nets are repaired
+# and routed again, twice at most.
 eco_route $snapshot
+if {$round eq "hold"} {
+  for {set pass 1} {1} {incr pass} {
+    orfs_write_db $::env(RESULTS_DIR)/${output}_pass.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/${output}_pass.sdc
+    set spef $::env(RESULTS_DIR)/${output}_pass$pass.spef
+    exec env VFF_EXTRACT_INPUT=${output}_pass VFF_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
+      [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set slow [eco_slow_nets $data_slew_limit]
+    puts "eco: slew check $pass: [dict size $slow] nets over $data_slew_limit ps"
+    if {![dict size $slow] || $pass > 2} break
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    eco_data_slew $data_slew_limit $pass
+    eco_legalize $snapshot
+    check_placement -verbose
+    eco_route $snapshot
+  }
+  file delete $::env(RESULTS_DIR)/${output}_pass.odb $::env(RESULTS_DIR)/${output}_pass.sdc
+}
+
+# Fill and connect
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
