@@ -111,6 +111,49 @@ proc clock_tree::is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
 
+# Give every cell on a clock path its LVT twin
+# LVT is the Vt of the whole tree. The repair after the tree may buffer a
+# clock net too: in runs 19 and 20 repair_design put an RVT BUFx16f
+# (wire7339) between the root buffer and the lookup pipe's root gate, which
+# the project's clock check counts as a clock cell of another Vt. The walk
+# goes from every clock pin up through buffers, inverters and clock gates.
+proc clock_tree::lvt_clock_cells {} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} {
+        lappend todo $iterm
+      }
+    }
+  }
+  set seen [dict create]
+  set swapped 0
+  while {[llength $todo]} {
+    set iterm [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set inst [clock_tree::driver $net]
+    if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|ICG)} $cell]} continue
+    if {![string match *_L $cell]} {
+      set twin [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_L]
+      replace_cell [$inst getName] $twin
+      incr swapped
+      puts "clock tree: [$inst getName] $cell on a clock path swapped to $twin"
+    }
+    set input [clock_tree::input_iterm $inst]
+    if {$input ne "NULL"} {
+      lappend todo $input
+    }
+  }
+  puts "clock tree: [dict size $seen] cells on clock paths, $swapped swapped to LVT"
+}
+
 proc clock_tree::items_of {iterms} {
   set items {}
   foreach iterm $iterms {

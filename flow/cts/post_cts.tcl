@@ -28,8 +28,10 @@ report_clock_skew -hold
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
 estimate_parasitics -placement
 
-# Repair slew on the enables of the copied leaf gates
+# Repair slew on the enables of the copied leaf gates, then give any clock
+# net's new buffer its LVT twin
 repair_design
+clock_tree::lvt_clock_cells
 
 # Repair setup and hold at both corners
 # The tree's repair keeps 10 ps of hold margin: with the flow's 15 ps it ran out

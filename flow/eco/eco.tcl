@@ -411,6 +411,7 @@ if {$round eq "clock"} {
   eco_clock::balance $window $tolerance $sram_lead
 }
 repair_design
+clock_tree::lvt_clock_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {$round eq "hold"} {
   eco_clock_slew pclk 60
