@@ -43,6 +43,54 @@ proc clock_tree::free_point {x y} {
   return [list [expr {int($x)}] [expr {int($y)}]]
 }
 
+# The x of the nearest VDD strap on M9 to a free point, less half a cell
+# The rails on M1 and M2 meet the grid only under the M9 straps of their own
+# net, one every 10 um. Runs 19 and 20 put the trunk's BUFx24 buffers at the
+# core centre, which the macros moved to the west end of the spine's rails,
+# 4.5 um from the nearest VDD stack with no stack to their west: the static
+# drop there was 2.49%, against 1.7% a few rows away. Trunk, root and
+# quadrant buffers now stand on a VDD strap.
+proc clock_tree::supply_straps {} {
+  variable supply_straps
+  if {![info exists supply_straps]} {
+    set xs {}
+    foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} {
+      error "clock tree: no VDD strap on M9"
+    }
+    set supply_straps [lsort -integer -unique $xs]
+  }
+  return $supply_straps
+}
+
+proc clock_tree::under_supply {cell x y} {
+  lassign [free_point $x $y] x y
+  set half [expr {[[master $cell] getWidth] / 2}]
+  set best {}
+  foreach strap [supply_straps] {
+    set left [expr {$strap - $half}]
+    if {[free_point $left $y] ne [list $left $y]} {
+      # beside a macro, the free point itself if the strap still runs over
+      # the cell's centre
+      if {abs($x + $half - $strap) > 1500} continue
+      set left $x
+    }
+    set distance [expr {abs($left - $x)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $left]
+    }
+  }
+  if {$best eq {}} {
+    return [list $x $y]
+  }
+  return [list [lindex $best 1] $y]
+}
+
 proc clock_tree::place {inst x y} {
   lassign [free_point $x $y] x y
   $inst setLocation $x $y
@@ -436,26 +484,30 @@ proc clock_tree::build {} {
   set port [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
   set port_x [$port xMin]
   set port_y [$port yMax]
-  set root [add_buffer clock_root BUFx24 $port_x [expr {$port_y + 1000}] $clock_net]
-  set lower [add_buffer clock_root_lower BUFx24 $port_x [expr {$port_y + 2000}] [output_net $root]]
+  set root [add_buffer clock_root BUFx24 {*}[under_supply BUFx24 $port_x [expr {$port_y + 1000}]] $clock_net]
+  set lower [add_buffer clock_root_lower BUFx24 {*}[under_supply BUFx24 $port_x [expr {$port_y + 2000}]] \
+               [output_net $root]]
   foreach iterm $express {
-    set buffer [add_buffer clock_root_[incr count] BUFx24 $port_x [expr {$port_y + 3000}] [output_net $root]]
+    set buffer [add_buffer clock_root_[incr count] BUFx24 {*}[under_supply BUFx24 $port_x [expr {$port_y + 3000}]] \
+                  [output_net $root]]
     move_sinks [list $iterm] [output_net $buffer]
   }
   foreach group [clusters [items_of $upper] 3 1000] {
-    set buffer [add_buffer clock_trunk_[incr count] BUFx24 $centre_x $centre_y [output_net $root]]
+    set buffer [add_buffer clock_trunk_[incr count] BUFx24 {*}[under_supply BUFx24 $centre_x $centre_y] \
+                  [output_net $root]]
     set loads {}
     foreach item $group {
       lappend loads [lindex $item 0]
     }
     move_sinks $loads [output_net $buffer]
   }
-  set centre [add_buffer clock_trunk_[incr count] BUFx24 $centre_x $centre_y [output_net $root]]
+  set centre [add_buffer clock_trunk_[incr count] BUFx24 {*}[under_supply BUFx24 $centre_x $centre_y] \
+                [output_net $root]]
   dict for {quadrant iterms} $quadrants {
     lassign $quadrant column row
     set source [expr {$row == 3 ? $centre : $lower}]
-    set buffer [add_buffer clock_quadrant_$column$row BUFx24 [expr {$x0 + $width * $column / 4}] \
-                  [expr {$y0 + $height * $row / 4}] [output_net $source]]
+    set buffer [add_buffer clock_quadrant_$column$row BUFx24 {*}[under_supply BUFx24 \
+                  [expr {$x0 + $width * $column / 4}] [expr {$y0 + $height * $row / 4}]] [output_net $source]]
     move_sinks $iterms [output_net $buffer]
   }
 }
