@@ -47,6 +47,12 @@ Gated flops, idle power                  98.6%, 10.2%           98.6%, 10.1%
 Scan shift, four-state                   pass, pass             pass, pass
 ======================================== ====================== ======================
 
+The project's clock check (scripts/clock_summary.sh) failed at both corners on
+one clock cell that is not LVT (wire7339, an RVT BUFx16f that the post-CTS
+repair_design put on a trunk net). This was missed when the run was first
+recorded, and the table above gave only the figures that passed; run 20's
+record gives the cause.
+
 The VDD drop rose to 2.49% at clock_trunk_599 by the die centre, which leaves
 0.1 mV of margin. `make views` on this build wrote every view, and its checks
 passed.
