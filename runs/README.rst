@@ -47,6 +47,9 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
     spread by the scan stitch)
 17  Clean build, stitch after the    final      -159.4   -3.057     +4.9     0        0         17,601     17_clean_build_with_the_new_floorplan_and_tree.rst
     placement with pins                         (shift)             (FF)              (deck)
-19  Stems of 16, buffered scan    final      +23.3    0          +4.6     0        0         n/a           19_stems_scan_buffers_and_eco_slew.rst
-    ports, ECO slew step                                                              (deck)
+19  Stems of 16, buffered scan       final      +23.3    0          +4.6     0        0         17,519     19_stems_scan_buffers_and_eco_slew.rst
+    ports, ECO slew step                                            (FF)              (deck)
+20  ECO slew repair checked on       final      +23.3    0          +2.8     0        0         17,520     20_eco_slew_check_on_run19_route.rst
+    the routed wires (from run 19's                                 (FF)              (deck)
+    routed database)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
