@@ -52,4 +52,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 20  ECO slew repair checked on       final      +23.3    0          +2.8     0        0         17,520     20_eco_slew_check_on_run19_route.rst
     the routed wires (from run 19's                                 (FF)              (deck)
     routed database)
+22  Release: LVT clock cells,        final      +17.5    0          +3.5     0        0         17,499     22_release_run.rst
+    trunk on VDD straps; SIGNOFF                                    (FF)              (deck)
+    PASS
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
