@@ -19,7 +19,7 @@ Hand-off views
 (``6_final.odb`` with its extracted parasitics ``6_final.spef``), checks the
 constraints and the scan chains that it derives from that database, and lists the
 files with their sizes and SHA-256 digests in ``MANIFEST``. Give the run's name and commit on the command line,
-for example ``make views RUN_NAME="run 15" RUN_COMMIT=5f1df80``, so that the generated
+for example ``make views RUN_NAME="run 22" RUN_COMMIT=ab66f31``, so that the generated
 files carry them.
 
 .. list-table::
@@ -113,7 +113,7 @@ south  M5     ``clk``, ``rst_n``, ``pclk``,   the foot of the lookup spine, betw
               ``scan_out``
 =====  =====  ==============================  =============================================
 
-In the LEF of run 15 each ingress or egress group spans about 7.1 um of its lane, the
+In the LEF of run 22 each ingress or egress group spans about 7.1 um of its lane, the
 buffer-manager pins run from x = 83.3 to 86.5 um and the south pins from x = 71.9 to
 81.7 um. The abstract blocks every layer from M1 to M9 over the whole block, so no
 chip route crosses it, and its supply pins are the M9 straps of `Power`_.
@@ -157,9 +157,9 @@ egress output register directly. The resets are asynchronous at the pins, and th
 paths inside the block are bounded at 1 ns without a hold check.
 
 The hand-off constraints show the mean arrival of each clock at each corner in their
-header. In run 15 the reference register of ``clk`` in the functional mode is reached
-277.7 ps (early) to 336.7 ps (late) after the clock pin at SS, and 186.9 ps to
-228.4 ps at FF.
+header. In run 22 the reference register of ``clk`` in the functional mode is reached
+250.7 ps (early) to 302.5 ps (late) after the clock pin at SS, and 163.5 ps to
+194.1 ps at FF.
 
 Clocks
 ======
@@ -181,9 +181,9 @@ block's ``clk`` pin as one sink, so it must reach that pin earlier than the chip
 registers that talk to the block by the block's own insertion delay, or the port
 budgets above are lost to skew. The Liberty views give that delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``pclk``, and
-*vff_slice clock summary* gives the spread of the arrivals. In run 15 the flops and SRAM
-clock pins of ``clk`` are reached 289 to 353 ps after the pin at SS and 179 to 250 ps
-after it at FF.
+*vff_slice clock summary* gives the spread of the arrivals. In run 22 the flops and SRAM
+clock pins of ``clk`` are reached 264.2 to 322.7 ps after the pin at SS and 164.2 to
+216.5 ps after it at FF.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between the two passes a two-flop
 synchronizer or is held stable and sampled after one, and each such path is bounded at
@@ -292,12 +292,13 @@ VSS    37, 87                  36, 86, 136, 186, 236
 
 The specification's limit is 2.5% of the supply (17.5 mV at 0.7 V) on each rail, from
 these bumps to the cells, and it belongs to the block's own grid alone. Sign-off read
-2.29% on VDD and 1.65% on VSS at 91.0 mW on the final layout of run 15. The drop of the
+1.57% on VDD and 1.73% on VSS at 90.3 mW on the final layout of run 22. The drop of the
 chip's grid and package up to these bumps adds to the block's, so the chip's budget
 must hold the block's 2.5% and, above it, a share of its own. If your bumps stand elsewhere
 over the block, the block's drop no longer holds and must be analysed again with feed
-points under them (the ``[power]`` table of the sign-off configuration). The last M9
-strap ends at x = 118.95 um, so the easternmost 4.7 um of the block has no M9 strap.
+points under them (the ``[power]`` table of the sign-off configuration). The westernmost
+strap (VSS, centred at x = 3.013 um) begins at x = 1.06 um and the easternmost (VDD,
+centred at x = 118.013 um) ends at x = 119.96 um, so both edges carry both nets.
 
 SRAM views
 ==========
@@ -314,8 +315,8 @@ real memories and their views at every corner, and put their layout into the GDS
 Open items and known weaknesses
 ===============================
 
-The block is not signed off. Sign-off passes every check except the RTL comparison,
-and the project's own checks pass except insertion delay.
+Sign-off passes on run 22 (SIGNOFF PASS, and ``signoff run --release``). One of the
+project's own checks is open, and the weaknesses below are known.
 
 .. list-table::
    :header-rows: 1
@@ -323,26 +324,25 @@ and the project's own checks pass except insertion delay.
 
    * - Item
      - State
-   * - Insertion delay
-     - 353.2 ps at SS on the final layout of run 15, against 350 ps. The root's wire to
-       the upper trunk ends in a slow edge, and repeaters on it lost more than they
-       saved. It is open.
-   * - RTL comparison
-     - Sign-off's comparison of the netlist with the RTL finds ``bm_req_fabric[3:0]``
-       and the lookup's fabric register different and leaves registers unmatched or
-       undecided. Bit 4 of that register, always 0 in the RTL, was removed by synthesis,
-       which the comparison cannot pair, but not every difference is explained by it.
-       Equivalence checking and the gate-level testbench pass. It is open.
-   * - VSS grid at the east edge
-     - No VSS strap runs east of x = 114 um, and the floorplan's analysis at
-       3.5 W/mm2 finds the worst VSS drop there. At sign-off the drop passes, and in
-       run 15 its worst VSS point lies by the south pins.
+   * - SRAM clock lead at FF
+     - The SRAM clock pins are padded to arrive 28 ps before the mean flop arrival at
+       SS. The delay chains that set this shrink more at FF than the flops' wires, so
+       the lead was 26.2 ps at SS and 19.8 ps at FF in run 22, 0.2 ps under the
+       project's window of 20 to 60 ps. Hold repair buffers the SRAM inputs, and
+       sign-off's hold check there passes at every corner, on the typical-only view.
+       It is open in ``signoff/pending``.
    * - SRAM input hold at FF
-     - The SRAM clock pins arrive early to give hold margin at the SRAM inputs, but at
-       FF their lead over the flops is smaller than the typical view's hold check asks
-       for, so hold repair buffers these inputs. The repair rests on the typical-only
-       views.
-   * - Surviving mutants
-     - Two mutants survive the testbench: a reload of the held APB command while a
-       request waits, which a legal master cannot cause, and an egress clock-gate
-       enable held on, which only costs power.
+     - The hold checks at the SRAM inputs rest on the typical-only views, derated by
+       10%. Run them again with the real memories.
+   * - Surviving mutant
+     - One mutant survives the testbench: an egress clock-gate enable held on, which
+       shows at no port and only costs power. An assertion in ``vff_egress`` checks
+       the rule in every RTL run, but the mutant check simulates a flattened copy of the
+       design without assertions or internal names, so no bench check reaches it.
+   * - ECO router retry
+     - The ECO's detailed route can stop on DRT-1231 on a cell that the ECO did not
+       move (run 22: ``u_regs.vf_id[163]``); it then destroys the wires of that cell's
+       nets and routes again, which passed each time it was needed.
+   * - RTL comparison
+     - Sign-off's comparison of the netlist with the RTL passes, but 215 of 30,821
+       compare points (CRC states) rest on 20,000 random cycles, not on a proof.
