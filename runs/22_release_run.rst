@@ -81,8 +81,19 @@ VSS point is unchanged at 1.73%.
 Release
 -------
 
-`signoff run signoff/vff_slice.toml --release` on this build, and the whole
-sign-off again with `--record` in the main checkout (which wrote
-runs/signoff.csv from this layout), are given in the README with their
-verdicts. `make views RUN_NAME="run 22" RUN_COMMIT=ab66f31` on this build wrote
-the hand-off views; doc/clock_summary.rst was generated from this layout.
+On this build:
+
+- `signoff run signoff/vff_slice.toml --release` in the clone of ab66f31:
+  SIGNOFF PASS, 28 passed (lock not applicable there).
+- The whole sign-off with `--record` in the main checkout, lock compared:
+  SIGNOFF PASS, 28 passed (record not compared, written); it wrote
+  runs/signoff.csv.
+- `--release` in the main checkout at commit a9a3027, with that record and the
+  project's SRAM-lead row in signoff/pending: SIGNOFF PASS, 29 passed.
+- `make views RUN_NAME="run 22" RUN_COMMIT=ab66f31` wrote every view. Its
+  checks passed: under the hand-off constraints all 737 ports' slacks equal the
+  block's own at SS and FF in both modes (largest difference 0.001 ps), and a
+  pattern shifts through all eight chains of the final netlist read from the
+  chain description.
+- doc/clock_summary.rst was generated from this layout (`make clock_summary
+  RUN_NAME="run 22" RUN_COMMIT=ab66f31`).

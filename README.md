@@ -9,68 +9,79 @@ with a new VFT tag and a regenerated CRC to four egress streams. Tables and quot
 are written over APB. The block is implemented flat in ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts: about 46,000 cells at synthesis and 16 SRAM macros.
 
-<img src="runs/img/run19_layout.png" width="200" alt="vff_slice layout">
+<img src="runs/img/run22_layout.png" width="200" alt="vff_slice layout">
 
-The picture is the final layout of run 19, drawn by `scripts/layout_image.tcl`:
-the eight zoning macros in two columns against the south edge with the lookup
-spine between them, the four domain macros in a row above, the FIFO macros beside
-their ingress lanes on the west, and the egress lanes on the east.
+The picture is the final layout of run 22, the release run, drawn by
+`scripts/layout_image.tcl`: the eight zoning macros in two columns against the south
+edge with the lookup spine between them, the four domain macros in a row above, the
+FIFO macros beside their ingress lanes on the west, and the egress lanes on the east.
 
 ## Status
 
-The design is **not signed off**. The figures come from run 19
-(`runs/19_stems_scan_buffers_and_eco_slew.rst`): `make signoff` in a fresh clone of
-commit dad1d87 with an empty build folder, in one invocation, 1 h 39 min on 15
-cores. Verdict: SIGNOFF FAIL, 26 checks passed, `electrical` failed (67 pins over
-the 320 ps slew limit at SS, in the fanout of gates that the ECO cloned), and
-`record` was open because runs/signoff.csv still held run 15's figures. The whole
-sign-off was then run again in this checkout on run 19's final database with
-`--record`, which wrote runs/signoff.csv; only `electrical` failed there as well.
-Every project check passes on run 19's final layout. Release 1.0 is therefore not
-made: `signoff run --release` was not run, since an item is open, and no tag is set.
+**Sign-off passes: SIGNOFF PASS.** Release 1.0 is tagged `v1.0`. Its layout was built
+from commit ab66f31; the commits after it change only the documents, the run records,
+`runs/signoff.csv` and `signoff/pending`, so `make signoff` at the tag builds the same
+layout. The figures come from run 22 (`runs/22_release_run.rst`): `make signoff` in a
+fresh clone of ab66f31 with an empty build folder, in one invocation, 2 h 05 min on 15
+cores. Sign-off gave SIGNOFF PASS with 28 checks passed (lock, frozen, antenna,
+rebuilt, levels and faults not applicable; the clone had no locked copy beside it).
+On that build, `signoff run signoff/vff_slice.toml --release` passed in the clone;
+the whole sign-off with `--record` in the main checkout passed with the lock compared
+and wrote `runs/signoff.csv` from run 22; and `--release` in the main checkout, with
+that record and the open project item below in `signoff/pending`, passed with 29
+checks (commit a9a3027).
+
+One of the project's own checks is **open**: the SRAM clock pins lead the mean flop
+arrival by 19.8 ps at FF, 0.2 ps under the project's window of 20 to 60 ps (26.2 ps
+at SS). It is listed in `signoff/pending`. Every other project check passes on run 22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +23.3 ps (func) and +29.6 ps (shift) at SS | 19 |
-| Hold | every corner, 8 ps uncertainty | worst hold +4.6 ps | 19 |
-| Throughput | 64 bits per cycle per port, one lookup a cycle | 64 bits per cycle; request gap 1 cycle | bench |
-| Header latency | 12 cycles at most | 10 cycles | bench |
-| Outline | 2:1, long side north-south, 54% | die 123.660 x 247.320 um (30,583.6 um2), 54.16% at floorplan | 19 |
-| Routing | signals on M2 to M7, power on M8 and M9 | route check passes | 19 |
-| DRC, LVS | no class of error beyond a stock block's | pass | 19 |
-| Static IR drop | 2.5% per rail | 2.49% VDD, 1.73% VSS at 90.3 mW | 19 |
-| Electrical | slew at most 320 ps | **67 pins over at SS (worst 439 ps)** | 19 |
-| Vt mix | SLVT on at most 35% of cells | 10.1% | 19 |
-| Clock skew | 80 ps across flops and SRAM clock pins | 59.4 ps at SS, 55.4 ps at FF | 19 |
-| Insertion delay | 350 ps | 321.1 ps at SS, 218.3 ps at FF | 19 |
-| Hold buffers | under 10% of cell area | 3.55% | 19 |
-| Gated flops | at least 90% | 98.6% | 19 |
-| Idle power | at most 15% of full load | 10.1% | 19 |
-| Scan shift, four-state | every chain shifts; no unknown control output | 8 of 8 chains; pass | 19 |
-| Testbench | every run passes, coverage 90%, mutants | pass; 29 of 30 mutants caught | 19 |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +17.5 ps (func) and +38.7 ps (shift) at SS | 22 |
+| Hold | every corner, 8 ps uncertainty | worst hold +3.5 ps (FF) | 22 |
+| Throughput | 64 bits per cycle per port, one lookup a cycle | 64 bits per cycle; request gap 1 cycle | bench, 22 |
+| Header latency | 12 cycles at most | 10 cycles | bench, 22 |
+| Outline | 2:1, long side north-south, 54% | die 123.660 x 247.320 um (30,583.6 um2), 54.16% at floorplan | 22 |
+| Routing | signals on M2 to M7, power on M8 and M9 | route check passes | 22 |
+| DRC, LVS | no class of error beyond a stock block's | pass | 22 |
+| Static IR drop | 2.5% per rail | 1.57% VDD, 1.73% VSS at 90.3 mW | 22 |
+| Electrical | slew at most 320 ps | no pin over at any corner | 22 |
+| Vt mix | SLVT on at most 35% of cells | 10.2% | 22 |
+| Clock skew | 80 ps across flops and SRAM clock pins | 58.6 ps at SS, 52.3 ps at FF (est.) | 22 |
+| Insertion delay | 350 ps | 322.7 ps at SS, 216.5 ps at FF | 22 |
+| Hold buffers | under 10% of cell area | 3.34% | 22 |
+| Gated flops | at least 90% | 98.6% | 22 |
+| Idle power | at most 15% of full load | 10.2% (est.) | 22 |
+| Scan shift, four-state | every chain shifts; no unknown control output | 8 of 8 chains; pass | 22 |
+| Testbench | every run passes, coverage 90%, mutants | pass; 29 of 30 and 20 of 20 mutants caught | 22 |
 
-Closed in sign-off on run 19: everything but `electrical`, including the RTL
-comparison (closed by registering only the fabric bits that FABRICS needs), the
-static drop with the shifted M9 pattern that puts both rails at both edges, and
-the shift mode with `scan_en` free. Closed in the project's checks: insertion delay
-(trunk on M6 and M7, stems of 16 leaf cells), skew, and the rest of the table.
-Open: `electrical` (see `signoff/pending`). The VDD drop of 2.49% leaves only 0.1 mV
-of margin. Skew passed on run 19 but failed on run 17 (81.9 ps at SS), so it is not
-yet shown to hold over two whole runs. The ECO's detailed route needed no retry on
-DRT-1231 in run 19; in runs 15 and 17 it did, on flops that the ECO had not moved,
-so the retry stays. One mutant survives: an egress clock-gate enable held on, which
-shows at no port and only costs power; an assertion in `vff_egress` checks the rule
-in every RTL run, but the mutant check simulates without assertions. The locked size
-limit, cells = 100000, is a ceiling on growth at twice the planned count; run 19 had
-45,200 cells at synthesis.
+Figures marked (est.) rest on the typical-only SRAM views. The project's clock checks
+(`scripts/clock_summary.sh`) also hold the SRAMs' lead and the clock cells' Vt: run 22
+has no clock cell other than LVT, and the lead misses as above.
 
-`doc/clock_summary.rst` and the figures of `doc/integration.rst` still come from
-run 15; they were not generated again from run 19. `make views` wrote every view of
-run 19 (GDS, LEF, slow and fast Liberty, both netlists, SPEF, the stand-alone
-constraints of both modes, the scan chain description and the manifest), and its
-checks passed: the port slacks under the hand-off constraints, and the scan shift
-with the chains read from the description. `make ci` passed on commit dad1d87 in a
-fresh clone with an empty HOME (14 min 23 s).
+Closed on run 22: the slew of the nets that the ECO changes (the hold round now resizes
+or buffers each slow net, extracts the routed layout again and repeats while a net is
+over 290 ps), the RVT buffer that the repair after the tree put on a clock net (clock
+cells now take their LVT twin), and the VDD drop, which fell from 2.49% to 1.57% once
+the trunk buffers stood on VDD straps. Skew held within 80 ps at SS and FF on the last
+two whole runs (59.4 / 55.4 ps in run 19, 58.6 / 52.3 ps in run 22).
+
+Known weaknesses, also in `doc/integration.rst`: one mutant survives, an egress
+clock-gate enable held on, which shows at no port and only costs power. The mutant
+check simulates a flattened copy of the design without assertions or internal names,
+so neither the assertion in `vff_egress` nor a bench probe of the lane's gated clock
+can catch it. The ECO's detailed route stopped once on DRT-1231 in run 22, on a flop
+that the ECO had not moved, and its retry routed it. The `rtl` comparison passes with
+215 of 30,821 compare points resting on 20,000 random cycles rather than a proof (CRC
+states). The locked size limit, cells = 100000, is a ceiling on growth at twice the
+planned count; run 22 had 45,200 cells at synthesis and 42,497 logic cells at
+sign-off.
+
+`doc/clock_summary.rst` is generated from run 22's final layout. `make views` on run
+22's build wrote every view (GDS, LEF, slow and fast Liberty, both netlists, SPEF, the
+stand-alone constraints of both modes, the scan chain description and the manifest),
+and its checks passed. `make ci` passed on commit ef3fa27 in a fresh clone with an
+empty HOME (15 min 20 s); it covers the same flow inputs up to placement as ab66f31.
 
 ## Use
 
@@ -84,7 +95,7 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 | `make bench` | the testbench runs alone |
 | `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
-| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (1 h 39 min from an empty build folder on 15 cores, run 19) |
+| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (2 h 05 min from an empty build folder on 15 cores, run 22) |
 | `make rtl_fabric` | the proof on the RTL that bit 4 of the lookup's fabric index is always 0 |
 | `make floorplan_drop` | the static drop of the floorplan's grid at 3.5 W/mm2 with the macro loads |
 | `make power_sources` | the feed points under the bumps, as `[power]` in `signoff/vff_slice.toml` holds them |
