@@ -34,6 +34,8 @@ checks (commit a9a3027).
 One of the project's own checks is **open**: the SRAM clock pins lead the mean flop
 arrival by 19.8 ps at FF, 0.2 ps under the project's window of 20 to 60 ps (26.2 ps
 at SS). It is listed in `signoff/pending`. Every other project check passes on run 22.
+A trial after the release with the lead set to 31 ps (run 23, `runs/23_sram_lead_trial.rst`,
+not signed off) gave 28.4 / 21.0 ps, with skew at SS up from 58.6 to 67.2 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
