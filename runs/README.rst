@@ -55,6 +55,6 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 22  Release: LVT clock cells,        final      +17.5    0          +3.5     0        0         17,499     22_release_run.rst
     trunk on VDD straps; SIGNOFF                                    (FF)              (deck)
     PASS
-23  SRAM lead 31 ps (trial from      final      +22.9    0          +4.6     0        not run   n/a        23_sram_lead_trial.rst
+23  SRAM lead 31 ps (trial from      final      +22.9    0          +4.6     0        not run   17,495     23_sram_lead_trial.rst
     run 22 placement)                           (flow)              (flow)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
