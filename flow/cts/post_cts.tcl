@@ -2,14 +2,16 @@
 
 # Balance the tree of clk
 # The flops are delayed into a 35 ps window below the latest one, and the SRAM
-# clock pins to 28 ps before the mean flop arrival, which leaves hold margin
+# clock pins to 31 ps before the mean flop arrival, which leaves hold margin
 # at the SRAM inputs. A window of 45 ps left 82.4 ps of skew with the SRAMs
 # (run 6) and egress port registers 50.4 ps before the mean (run 8). With a
 # lead of 35 ps, padded SRAMs led by up to 48 ps at FF, where their delay
 # chains shrink more than the flops' wires, and set the skew there (run 15).
+# A lead of 28 ps gave 26.2 ps at SS but 19.8 ps at FF on the final layout
+# (run 22), under the 20 ps floor; 31 ps gave 28.4 and 21.0 ps (run 23).
 clock_tree::balance 35
 clock_tree::trim 3
-clock_tree::balance_srams 28
+clock_tree::balance_srams 31
 detailed_placement
 
 # Free SLVT cells for repair again

@@ -57,7 +57,7 @@ set setup_margin 8
 # unpadded flop, and the SRAM lead on the flop mean, as at the tree
 set window 35
 set tolerance 2
-set sram_lead 28
+set sram_lead 31
 
 proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
