@@ -25,9 +25,20 @@ if {$round eq "clock"} {
 } else {
   error "eco: unknown round '$round'"
 }
+# Load the database without its written constraints
+# The port delays count from a register near the mean clock arrival, which the
+# written SDC keeps from the tree stage. After run 23's ECO it read the hold of
+# scan_in[7] 9.4 ps better than sign-off did. The flow's SDC is read again
+# once the extracted parasitics are in, and since OpenSTA can't replace an input
+# delay that has a reference pin, the written SDC is left out.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input.odb $input.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$input.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_FINAL_REPORT_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set eco_dir [file dirname [info script]]
@@ -401,6 +412,9 @@ exec env VFF_EXTRACT_INPUT=$input VFF_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -e
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(VFF_FLOW_SDC)
+set_propagated_clock [all_clocks]
 eco_report before
 
 # Edits on those parasitics: the clk tree (clock round), then hold and slew

@@ -24,8 +24,32 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
+# Reference registers of the port budgets
+# Sign-off times one corner at a time, from the register nearest that corner's
+# mean arrival. With both corners loaded, at_mean_arrival takes one register
+# for both, which read the hold of scan_in[7] 1.7 ps better than sign-off did on
+# the final layout of run 23. The flow takes the register nearest the fast
+# corner's mean, as sign-off does at FF, where the port paths have the least
+# hold margin. Their setup at SS has over 150 ps to spare.
+proc fast_mean_arrival {clock} {
+  set spec [at_mean_arrival $clock]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means fast] || [dict size $means] < 2} {
+    return $spec
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name fast]} continue
+    set off [expr {abs([dict get $rising $name fast] - [dict get $means fast])}]
+    lappend ranked [list $off [sta::get_full_name $pin]]
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  return [list -clock $name -reference_pin [get_pins $pin]]
+}
+
 # Ingress
-set core_clock [at_mean_arrival clk]
+set core_clock [fast_mean_arrival clk]
 set rx_inputs [get_ports {rx*_tdata* rx*_tkeep* rx*_tlast rx*_tvalid}]
 set_input_delay {*}$core_clock -max 450 $rx_inputs
 set_input_delay {*}$core_clock -min 0 $rx_inputs
@@ -48,7 +72,7 @@ set_output_delay {*}$core_clock -max 550 $bm_outputs
 set_output_delay {*}$core_clock -min 0 $bm_outputs
 
 # APB
-set apb_clock [at_mean_arrival pclk]
+set apb_clock [fast_mean_arrival pclk]
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]
 set_input_delay {*}$apb_clock -max 5000 $apb_inputs
