@@ -174,7 +174,7 @@ clock_summary:
 		--tree $(CLOCK_SUMMARY_WORK) --run '$(RUN_NAME)' --commit '$(RUN_COMMIT)' --out doc/clock_summary.rst
 
 # Checks
-.PHONY: bench fourstate rtl_fabric check_place check_floorplan floorplan_drop power_sources early ci signoff
+.PHONY: bench fourstate rtl_fabric lane_gate check_place check_floorplan floorplan_drop power_sources early ci signoff
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
@@ -184,6 +184,10 @@ fourstate:
 # Bit 4 of the lookup's fabric index, proved 0 on the RTL
 rtl_fabric:
 	tests/rtl_fabric/run.sh
+
+# The egress lane gate saves power only, and the testbench catches it held open
+lane_gate:
+	tests/lane_gate/run.sh
 
 check_place: global_place
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(ORFS) NUM_CORES=$(THREADS) run \
@@ -211,6 +215,7 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory rtl_fabric
+	$(MAKE) --no-print-directory lane_gate
 	$(MAKE) --no-print-directory global_place
 	$(MAKE) --no-print-directory check_place
 	$(MAKE) --no-print-directory place
