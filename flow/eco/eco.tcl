@@ -432,6 +432,14 @@ if {$round eq "hold"} {
   # Setup of the functional mode, which the clock round's reroute moved
   report_worst_slack -max
   repair_timing -setup -setup_margin $setup_margin -verbose
+  # Setup of the reset paths in shift mode, which the clock round's reroute
+  # moved too: in run 24 they went from +21.6 ps at its repair to -41.8 ps on
+  # the final layout, and failed sign-off by 31 ps at SS.
+  set_case_analysis 1 [get_ports test_mode]
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  report_worst_slack -max
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # The reset paths of shift mode
