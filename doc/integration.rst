@@ -335,10 +335,12 @@ project's own checks is open, and the weaknesses below are known.
      - The hold checks at the SRAM inputs rest on the typical-only views, derated by
        10%. Run them again with the real memories.
    * - Surviving mutant
-     - One mutant survives the testbench: an egress clock-gate enable held on, which
-       shows at no port and only costs power. An assertion in ``vff_egress`` checks
-       the rule in every RTL run, but the mutant check simulates a flattened copy of the
-       design without assertions or internal names, so no bench check reaches it.
+     - One mutant survives sign-off's mutation check: an egress clock-gate enable held
+       on, which only costs power. ``make lane_gate`` proves that the lane with its
+       enable held at 1 is equal at its ports to the lane as built, so no test at the
+       ports can catch it. The assertion in ``vff_egress`` catches it in every RTL
+       run, but the mutation check simulates a flattened copy of the design without
+       assertions or internal names, and its own proof does not finish at this size.
    * - ECO router retry
      - The ECO's detailed route can stop on DRT-1231 on a cell that the ECO did not
        move (run 22: ``u_regs.vf_id[163]``); it then destroys the wires of that cell's

@@ -506,9 +506,10 @@ on them are estimates. The read stage (cycle 7 to 8) is the 240 ps clock-to-outp
 the 970 ps after uncertainty. The quota stage is a 16-way read of 20 bits, a compare, an
 increment and the write back, about 450 ps. The CRC-32 step over 64 bits is six levels of
 XOR. The SRAM inputs need about 55 ps of hold at all corners, so the SRAM clock pins are
-padded to arrive 28 ps before the mean flop arrival at SS. This helps hold at the macro
-inputs and setup at their outputs. The lead is kept small because the delay chains that
-set it shrink more at FF than the flops' wires do, which widens the skew there.
+padded to arrive 31 ps before the mean flop arrival at SS. This helps hold at the macro
+inputs and setup at their outputs. The delay chains that set the lead shrink more at FF
+than the flops' wires do, so the lead is smaller there, and it must stay between 20 and
+60 ps at both corners. A larger lead widens the skew.
 
 Resets
 ======

@@ -55,6 +55,10 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 22  Release: LVT clock cells,        final      +17.5    0          +3.5     0        0         17,499     22_release_run.rst
     trunk on VDD straps; SIGNOFF                                    (FF)              (deck)
     PASS
-23  SRAM lead 31 ps (trial from      final      +22.9    0          +4.6     0        not run   17,495     23_sram_lead_trial.rst
-    run 22 placement)                           (flow)              (flow)
+23  SRAM lead 31 ps (trial from      final      +22.9    0          -0.2     0        0         17,495     23_sram_lead_trial.rst
+    run 22 placement); sign-off                 (func)              (FF)              (deck)
+    fails hold
+24  Lead 31 ps, FF reference         final      -31.1    0.10       +6.0     0        0         17,493     24_lead_and_reference_register.rst
+    register; sign-off fails                    (shift)             (FF)              (deck)
+    shift setup
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

@@ -93,12 +93,13 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state test, the fabric-bit proof, the flow through placement, the placement and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state test, the fabric-bit proof, the lane-gate check, the flow through placement, the placement and floorplan checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs alone |
 | `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (2 h 05 min from an empty build folder on 15 cores, run 22) |
 | `make rtl_fabric` | the proof on the RTL that bit 4 of the lookup's fabric index is always 0 |
+| `make lane_gate` | the proof that an egress lane with its clock-gate enable held at 1 is equal at its ports to the lane as built, and a testbench run that shows the idle-gate assertion catching the held gate |
 | `make floorplan_drop` | the static drop of the floorplan's grid at 3.5 W/mm2 with the macro loads |
 | `make power_sources` | the feed points under the bumps, as `[power]` in `signoff/vff_slice.toml` holds them |
 
@@ -109,7 +110,7 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the Verilog, one module per file |
-| `tb/`, `tests/` | the testbench and reference model, the four-state, scan and power benches |
+| `tb/`, `tests/` | the testbench and reference model, the four-state, scan and power benches, and the fabric-bit and lane-gate checks |
 | `views/` | the simulation model of the FIFO register file macro |
 | `flow/` | flow settings by stage, constraints by mode, synthesis, floorplan, power grid, scan and clock-tree scripts |
 | `scripts/` | the project's own checks |
