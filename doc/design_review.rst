@@ -268,5 +268,6 @@ specification alone, in the same way as the plan.
      - None needed: hold repair at FF buffers these inputs, within the 10% budget of
        hold buffers (7.2% in run 6, 3.34% on the final layout of run 22). The lead
        itself was 26.2 ps at SS and 19.8 ps at FF in run 22, 0.2 ps under the
-       project's window of 20 to 60 ps.
+       project's window of 20 to 60 ps. Set to 31 ps at SS, it was 29.7 ps and
+       21.0 ps in run 24, which failed sign-off on shift-mode setup.
      - clock-tree stage, scripts/clock_summary.sh

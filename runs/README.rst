@@ -61,4 +61,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 24  Lead 31 ps, FF reference         final      -31.1    0.10       +6.0     0        0         17,493     24_lead_and_reference_register.rst
     register; sign-off fails                    (shift)             (FF)              (deck)
     shift setup
+25  Shift repair in the hold round   final      +28.7    0          +4.6     0        0         17,493     25_shift_repair_in_hold_round.rst
+    (trial on run 24 clock round);              (shift)             (FF)              (deck)
+    SIGNOFF PASS
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

@@ -447,11 +447,11 @@ if {$round eq "hold"} {
 # where rst_n drives the logic straight through its fanout tree, is timed only
 # at sign-off, against the same 1 ns bound. It missed by 32 ps at SS on run 9.
 # With test_mode at 1 the repair sees those paths; 20 ps cover the new routes.
-# Only the clock round repairs them: shift-mode setup passed sign-off after it
-# (run 10), and in the hold round of run 11 this repair stopped on a changed
-# net that the resizer estimated from global routes (RSZ-0074).
 # In run 17 it gave these paths a NAND2x1 copy with nine loads, which the
 # extracted wires slowed to 720 ps edges; the hold round buffers such nets.
+# The round's reroute moves these paths, so the hold round repairs them again
+# (in the hold round of run 11, before it kept the unchanged wires, this
+# repair had stopped on a net estimated from global routes, RSZ-0074).
 if {$round eq "clock"} {
   set_case_analysis 1 [get_ports test_mode]
   report_worst_slack -max

@@ -31,11 +31,25 @@ and wrote `runs/signoff.csv` from run 22; and `--release` in the main checkout, 
 that record and the open project item below in `signoff/pending`, passed with 29
 checks (commit a9a3027).
 
-One of the project's own checks is **open**: the SRAM clock pins lead the mean flop
-arrival by 19.8 ps at FF, 0.2 ps under the project's window of 20 to 60 ps (26.2 ps
-at SS). It is listed in `signoff/pending`. Every other project check passes on run 22.
-A trial after the release with the lead set to 31 ps (run 23, `runs/23_sram_lead_trial.rst`,
-not signed off) gave 28.4 / 21.0 ps, with skew at SS up from 58.6 to 67.2 ps.
+One of the project's own checks is **open** on the release: the SRAM clock pins lead
+the mean flop arrival by 19.8 ps at FF, 0.2 ps under the project's window of 20 to
+60 ps (26.2 ps at SS). It is listed in `signoff/pending`. Every other project check
+passes on run 22.
+
+**The flow at the head of the branch is not signed off.** After the release it sets the
+SRAM lead to 31 ps at SS, counts the flow's port delays from the register nearest the
+FF mean (run 23, a trial of the new lead, had failed hold at FF by 0.2 ps on
+`scan_in[7]` because the flow kept a stale reference register), and has the ECO read
+the flow SDC again on its extracted layout. Run 24 (`runs/24_lead_and_reference_register.rst`)
+ran `make signoff` on commit 7cd4e13 in a fresh clone with an empty build folder, in
+one invocation (2 h 28 min). Every project check passed, the lead among them at
+29.7 / 21.0 ps, and hold passed at every corner (+6.0 ps at FF). Sign-off failed on
+setup in shift mode, by 31 ps at SS on the reset bypass into clock-gate enables, which
+only the ECO's clock round repaired. Commit 34daf77 repairs these paths in the hold round
+too. A trial of that commit on run 24's clock round (run 25,
+`runs/25_shift_repair_in_hold_round.rst`, not a run from an empty folder) gave SIGNOFF
+PASS with shift-mode setup at +28.7 ps and hold at +4.6 ps, and every project check
+passed. `make signoff` on the head of the branch from an empty folder is still to run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,11 +82,14 @@ cells now take their LVT twin), and the VDD drop, which fell from 2.49% to 1.57%
 the trunk buffers stood on VDD straps. Skew held within 80 ps at SS and FF on the last
 two whole runs (59.4 / 55.4 ps in run 19, 58.6 / 52.3 ps in run 22).
 
-Known weaknesses, also in `doc/integration.rst`: one mutant survives, an egress
-clock-gate enable held on, which shows at no port and only costs power. The mutant
-check simulates a flattened copy of the design without assertions or internal names,
-so neither the assertion in `vff_egress` nor a bench probe of the lane's gated clock
-can catch it. The ECO's detailed route stopped once on DRT-1231 in run 22, on a flop
+Known weaknesses, also in `doc/integration.rst`: one mutant survives sign-off's
+mutation check, an egress clock-gate enable held on, which only costs power.
+`make lane_gate` proves that a lane with its enable held at 1 is equal at its ports to
+the lane as built, so no test at the ports can catch it, and shows the assertion in
+`vff_egress` catching it in RTL simulation. The mutation check simulates a flattened
+copy of the design without assertions or internal names, and its own proof that the
+mutant changes no output does not finish at this size. The item stands in
+`signoff/pending` as a fault of the tool, with `make lane_gate` in its place. The ECO's detailed route stopped once on DRT-1231 in run 22, on a flop
 that the ECO had not moved, and its retry routed it. The `rtl` comparison passes with
 215 of 30,821 compare points resting on 20,000 random cycles rather than a proof (CRC
 states). The locked size limit, cells = 100000, is a ceiling on growth at twice the
@@ -82,8 +99,9 @@ sign-off.
 `doc/clock_summary.rst` is generated from run 22's final layout. `make views` on run
 22's build wrote every view (GDS, LEF, slow and fast Liberty, both netlists, SPEF, the
 stand-alone constraints of both modes, the scan chain description and the manifest),
-and its checks passed. `make ci` passed on commit ef3fa27 in a fresh clone with an
-empty HOME (15 min 20 s); it covers the same flow inputs up to placement as ab66f31.
+and its checks passed. `make ci` passed on commit 70c0a50 in a fresh clone with an
+empty HOME (23 min 25 s, sharing the machine with a trial run), with the lane-gate
+check added.
 
 ## Use
 
