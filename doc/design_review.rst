@@ -125,8 +125,8 @@ First review
      - Medium
      - LVT is the first Vt for flops, clock buffers and gates (about 305 ps), with at
        most one buffer between root and leaf gates.
-     - scripts/clock_summary.sh on the final layout: 322.7 ps at SS and 216.5 ps at
-       FF in run 22 (353.2 ps at SS in run 15, before the trunk moved to M6 and M7
+     - scripts/clock_summary.sh on the final layout: 324.7 ps at SS and 219.8 ps at
+       FF in run 26 (353.2 ps at SS in run 15, before the trunk moved to M6 and M7
        and every domain took stems of 16 leaf cells)
    * - **IR drop from the macros.** 60 mW of macros is about 2.2 W/mm2 over the core and
        over 3 W/mm2 over the zoning columns, about 1.75% of drop before any standard
@@ -135,7 +135,7 @@ First review
      - Straps sized for 3.5 W/mm2, and the drop analysed at floorplan with the macro
        loads in place.
      - ``make floorplan_drop`` (1.05% VDD, 1.86% VSS on the floorplan of run 19), then
-       the ``signoff`` ir check (1.57% VDD, 1.73% VSS in run 22, with the trunk buffers
+       the ``signoff`` ir check (1.57% VDD, 1.73% VSS in runs 22 and 26, with the trunk buffers
        on VDD straps; 2.49% VDD in runs 19 and 20 without)
    * - **More than 16 fabrics.** At 24 fabrics six domain macros need a third row in the
        cap, which leaves 20 um for both bands, and 12 um at 32 fabrics.
@@ -266,8 +266,8 @@ specification alone, in the same way as the plan.
        about 20 ps at FF, short of the 55 ps hold of the typical-only SRAM view.
      - Low
      - None needed: hold repair at FF buffers these inputs, within the 10% budget of
-       hold buffers (7.2% in run 6, 3.34% on the final layout of run 22). The lead
+       hold buffers (7.2% in run 6, 3.24% on the final layout of run 26). The lead
        itself was 26.2 ps at SS and 19.8 ps at FF in run 22, 0.2 ps under the
        project's window of 20 to 60 ps. Set to 31 ps at SS, it was 29.7 ps and
-       21.0 ps in run 24, which failed sign-off on shift-mode setup.
+       21.0 ps in run 26, which passed sign-off.
      - clock-tree stage, scripts/clock_summary.sh

@@ -64,4 +64,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 25  Shift repair in the hold round   final      +28.7    0          +4.6     0        0         17,493     25_shift_repair_in_hold_round.rst
     (trial on run 24 clock round);              (shift)             (FF)              (deck)
     SIGNOFF PASS
+26  Release run of the lead and      final      +28.7    0          +4.6     0        0         17,493     26_release_run_of_the_lead_and_shift_repair.rst
+    shift repair (fresh clone of                (shift)             (FF)              (deck)
+    be6a9b9); SIGNOFF PASS
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
