@@ -335,8 +335,10 @@ known.
    * - Slew on the scan enable
      - The worst slew in sign-off is 317.6 ps at FF (314.7 ps at SS) against the
        limit of 320 ps, on the scan flops' SE pins that one net of 92 loads drives.
-       The ECO's slew step buffers beside a driver and cannot speed up such a net;
-       splitting its loads would.
+       The ECO's slew step of run 26 buffers beside a driver or resizes it, which
+       cannot speed up such a net. A later ECO step splits such a net's loads by
+       place; a trial of it on run 26's clock round (run 27) read 285.9 ps, but it is
+       not yet in a signed-off layout.
    * - SRAM input hold at FF
      - The hold checks at the SRAM inputs rest on the typical-only views, derated by
        10%. Run them again with the real memories.

@@ -67,4 +67,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 26  Release run of the lead and      final      +28.7    0          +4.6     0        0         17,493     26_release_run_of_the_lead_and_shift_repair.rst
     shift repair (fresh clone of                (shift)             (FF)              (deck)
     be6a9b9); SIGNOFF PASS
+27  ECO slew step splits loads by    final      +21.0    0          +4.6     0        0         17,497     27_eco_slew_split_by_place.rst
+    place (trial on run 26 clock                (shift)             (FF)              (deck)
+    round); partial sign-off passes
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

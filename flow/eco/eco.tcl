@@ -138,7 +138,8 @@ proc eco_clock_slew {clock limit} {
 # below x12 is resized to BUFx12 (the x12 with the small input, 1.16 fF),
 # and any other driver, a port among them, gets a BUFx12 beside it that
 # drives all the loads. Hold buffers are not resized, since that would take
-# away the delay that they add.
+# away the delay that they add. A net of more than eco_split_loads loads is
+# split by place instead (below): its pins' own capacitance is most of the load.
 set data_slew_limit 290
 proc eco_slow_nets {limit} {
   set block [ord::get_db_block]
@@ -155,6 +156,66 @@ proc eco_slow_nets {limit} {
     }
   }
   return $nets
+}
+
+# Group a slow net's load pins by place: k-means on the pins' locations in um,
+# started from pins spread evenly along the list sorted by y then x, for a
+# fixed number of rounds, so that a run repeats. Returns {x y pins} per group.
+set eco_split_loads 24
+proc eco_group_loads {loads count} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set points {}
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [clock_tree::pin_location $iterm] x y
+    lappend points [list [expr {$x / $dbu}] [expr {$y / $dbu}] $pin]
+  }
+  set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+  set n [llength $points]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lrange [lindex $points [expr {($i * $n + $n / 2) / $count}]] 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_d Inf
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_d} {
+          set best $i
+          set best_d $d
+        }
+      }
+      lset members $best [linsert [lindex $members $best] end $point]
+    }
+    set centres {}
+    foreach group $members {
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+      }
+      set m [expr {max(1, [llength $group])}]
+      lappend centres [list [expr {$sx / $m}] [expr {$sy / $m}]]
+    }
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set pins {}
+    foreach point [lindex $members $i] {
+      lappend pins [lindex $point 2]
+    }
+    if {[llength $pins]} {
+      lappend groups [list {*}[lindex $centres $i] $pins]
+    }
+  }
+  return $groups
 }
 
 proc eco_data_slew {limit tag} {
@@ -183,7 +244,7 @@ proc eco_data_slew {limit tag} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] && $strength < 12 \
-          && ![string match hold* [$inst getName]]} {
+          && [llength $loads] <= $::eco_split_loads && ![string match hold* [$inst getName]]} {
         replace_cell [$inst getName] BUFx12_ASAP7_75t_$vt
         incr resized
         puts "eco: data slew [format %.1f $slew] ps on $name: driver [$inst getName] $master resized to BUFx12_ASAP7_75t_$vt"
@@ -201,6 +262,22 @@ proc eco_data_slew {limit tag} {
       continue
     }
     if {![llength $loads]} continue
+    if {[llength $loads] > $::eco_split_loads} {
+      # A stronger driver, or a buffer beside it, still drives every pin: in
+      # runs 24 to 26 the scan enable net of 92 SE pins (73 to 96 fF of pins
+      # and 10 fF of wire, within 10 um) stayed at 304 ps at a BUFx12 through
+      # three such passes. Its loads are split by place instead, each group
+      # behind a buffer at the group's centre.
+      set groups [eco_group_loads $loads [expr {([llength $loads] + $::eco_split_loads - 1) / $::eco_split_loads}]]
+      foreach group $groups {
+        lassign $group gx gy members
+        insert_buffer -load_pins $members -buffer_cell BUFx12_ASAP7_75t_L -location [list $gx $gy] \
+          -buffer_name eco_slew${tag}_$inserted -net_name eco_slew${tag}_${inserted}_net
+        incr inserted
+      }
+      puts "eco: data slew [format %.1f $slew] ps on $name: [llength $loads] loads of $from split into [llength $groups] groups, each behind a buffer at its centre"
+      continue
+    }
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
     insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \

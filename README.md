@@ -19,9 +19,9 @@ FIFO macros beside their ingress lanes on the west, and the egress lanes on the 
 ## Status
 
 **Sign-off passes: SIGNOFF PASS.** Release 1.1 is tagged `v1.1`. Its layout was built
-from commit be6a9b9; the commits after it change only the documents, the run records,
-`runs/signoff.csv` and `signoff/pending`, so `make signoff` at the tag builds the same
-layout. The figures come from run 26 (`runs/26_release_run_of_the_lead_and_shift_repair.rst`):
+from commit be6a9b9; the commit that the tag names adds only the documents, the run
+records, `runs/signoff.csv` and `signoff/pending` to it, so `make signoff` at the tag
+builds the same layout. The figures come from run 26 (`runs/26_release_run_of_the_lead_and_shift_repair.rst`):
 `make signoff` in a fresh clone of be6a9b9 with an empty build folder, in one
 invocation, 2 h 17 min on 15 cores. Sign-off gave SIGNOFF PASS with 28 checks passed
 (lock, frozen, antenna, rebuilt, levels and faults not applicable; the clone had no
@@ -37,6 +37,16 @@ corners: the flow sets it to 31 ps at SS, which gave 29.7 ps at SS and 21.0 ps a
 the flow's port delays from the register nearest the FF mean arrival, has the ECO read
 the flow's constraints again on its extracted layout, and repairs the reset paths of
 shift mode in the ECO's hold round as well (runs 23 to 25 found each of these).
+
+**After the tag, the head of the branch changes the ECO's slew step and is not signed
+off from an empty folder.** A net of more than 24 loads is now split into groups by
+place, each behind a buffer at its centre, in place of a stronger driver or a buffer
+beside it. A trial on run 26's clock round (run 27,
+`runs/27_eco_slew_split_by_place.rst`: the hold round, the final stage and nine
+sign-off checks, all passed) took the worst slew from 317.6 ps to 285.9 ps against
+320 ps, with shift-mode setup at +21.0 ps and hold at +4.6 ps. The round's own slew
+check still reads stale figures for the split nets and adds buffers that are not
+needed; its cause is not yet found.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,9 +91,10 @@ under an 18 s CPU limit that the configuration's patience does not raise (tried 
 10 and 40), and ends undecided. The item stands as a fault of the tool, with
 `make lane_gate` in its place; the mutation check itself passes.
 
-Known weaknesses, also in `doc/integration.rst`: the worst slew is 317.6 ps at FF
-against 320 ps, on the scan flops' SE pins behind one scan-enable net of 92 loads,
-which the ECO's slew step (a buffer beside the driver) cannot speed up. The ECO's
+Known weaknesses, also in `doc/integration.rst`: in release 1.1 the worst slew is
+317.6 ps at FF against 320 ps, on the scan flops' SE pins behind one scan-enable net of
+92 loads, which the ECO's slew step of that release (a stronger driver or a buffer
+beside it) cannot speed up; the head of the branch splits such nets (run 27, above). The ECO's
 detailed route stopped once on DRT-1231 in run 22, on a flop that the ECO had not
 moved, and its retry routed it; run 26 needed no retry. The `rtl` comparison passes
 with 224 of 30,821 compare points resting on 64 random runs of 20,000 cycles rather than
@@ -95,8 +106,8 @@ at sign-off.
 26's build wrote every view (GDS, LEF, slow and fast Liberty each in a session of its
 own, both netlists, SPEF, the stand-alone constraints of both modes, the scan chain
 description and the manifest), and its checks passed. `make ci` passed on commit
-be6a9b9 in a fresh clone with an empty HOME (23 min 16 s, sharing the machine with
-run 26).
+be6a9b9 (23 min 16 s, sharing the machine with run 26) and on 6b11208, the tagged
+release commit (19 min 47 s), each in a fresh clone with an empty HOME.
 
 ## Use
 
