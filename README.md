@@ -78,8 +78,9 @@ shift mode's reset paths after the ECO's reroute (+28.7 ps; run 24 missed by 31 
 before the hold round repaired them too). Closed on run 22: the slew of the nets that the
 ECO changes, the RVT buffer that the repair after the tree put on a clock net, and the
 VDD drop (2.49% to 1.57% once the trunk buffers stood on VDD straps). Skew held within
-80 ps at SS and FF on the last two whole runs from an empty folder (58.6 / 52.3 ps in
-run 22, 63.6 / 55.0 ps in run 26; run 24's layout had the same clock figures as run 26).
+80 ps at SS and FF on the last two whole runs from an empty folder (63.6 / 55.0 ps in
+runs 24 and 26, whose clock rounds were the same) and on run 22 before them
+(58.6 / 52.3 ps).
 
 Open, in `signoff/pending`: one mutant survives sign-off's mutation check, an egress
 clock-gate enable held on, which only costs power. `make lane_gate` proves that a lane
