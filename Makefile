@@ -39,8 +39,9 @@ VERILOG_FILES = $(filter %.v,$(shell MAKEFLAGS= $(ORFS) -s print-VERILOG_FILES))
 SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/floorplan.mk \
 	$(wildcard flow/synth/*) flow/sdc/vff_slice_flow.sdc
 FLOW_INPUTS = $(filter-out flow/sdc/vff_slice_func.sdc flow/sdc/vff_slice_shift.sdc \
-	flow/synth/% flow/cts.mk flow/cts/% flow/eco/% flow/final/% flow/views/%, \
+	flow/synth/% flow/spares/% flow/cts.mk flow/cts/% flow/eco/% flow/final/% flow/views/%, \
 	$(sort $(shell find flow -type f)))
+SPARE_INPUTS = $(wildcard flow/spares/*) flow/cts/clock_tree.tcl
 CTS_INPUTS = $(wildcard flow/cts.mk flow/cts/*)
 SETTINGS = $(FLOW_HOME) $(DONT_USE_CELLS) $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
@@ -65,24 +66,32 @@ endef
 
 .PHONY: help
 help:
-	@echo "Flow:   synth floorplan global_place place cts route eco eco_hold final"
+	@echo "Flow:   synth floorplan global_place spares place cts route eco eco_hold final"
 	@echo "Checks: bench check_place check_floorplan early ci signoff"
 	@echo "Views:  views clock_summary"
 	@echo "Other:  clean"
 
 # Flow stages
-.PHONY: synth floorplan global_place place cts route eco eco_hold final
+.PHONY: synth floorplan global_place spares place cts route eco eco_hold final
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
 	$(call stage,floorplan,synth,$(FLOW_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan)
 
+# The global placement is kept as 3_3_place_gp_base.odb, and the spare cells
+# (flow/spares/spares.tcl) go into the 3_3_place_gp.odb that the placement reads.
 global_place: floorplan
-	$(call stage,global_place,floorplan,,$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage,global_place,floorplan,,$(RESULTS)/3_3_place_gp_base.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+		cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_base.odb)
 
-place: global_place
-	$(call stage,place,global_place,,$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+spares: global_place
+	$(call stage,spares,global_place,$(SPARE_INPUTS),$(RESULTS)/3_3_place_gp.odb,\
+		run RUN_SCRIPT=$(CURDIR)/flow/spares/spares.tcl RUN_LOG_NAME_STEM=3_3_spares,\
+		grep -q '^spares: done' $(LOGS)/3_3_spares.log)
+
+place: spares
+	$(call stage,place,spares,,$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
@@ -174,7 +183,7 @@ clock_summary:
 		--tree $(CLOCK_SUMMARY_WORK) --run '$(RUN_NAME)' --commit '$(RUN_COMMIT)' --out doc/clock_summary.rst
 
 # Checks
-.PHONY: bench fourstate rtl_fabric lane_gate check_place check_floorplan floorplan_drop power_sources early ci signoff
+.PHONY: bench fourstate rtl_fabric lane_gate check_place check_floorplan check_spares floorplan_drop power_sources early ci signoff
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
@@ -189,9 +198,14 @@ rtl_fabric:
 lane_gate:
 	tests/lane_gate/run.sh
 
-check_place: global_place
+check_place: spares
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(ORFS) NUM_CORES=$(THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+# Spare cells of the final layout: mix, ties, open outputs and reach
+SPARES_ODB ?= $(RESULTS)/6_final.odb
+check_spares:
+	CHECK_ODB=$(SPARES_ODB) openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
 # Static drop of the floorplan's grid at the sizing density, with the macro loads
 floorplan_drop: floorplan
@@ -216,7 +230,7 @@ ci:
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory rtl_fabric
 	$(MAKE) --no-print-directory lane_gate
-	$(MAKE) --no-print-directory global_place
+	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory check_place
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check_floorplan
@@ -230,6 +244,7 @@ own_checks: final
 	scripts/clock_summary.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef || status=1; \
 	scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/vff_scan_chains.txt || status=1; \
+	CHECK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_spares.tcl || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	exit $$status
 

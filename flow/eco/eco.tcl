@@ -141,22 +141,7 @@ proc eco_clock_slew {clock limit} {
 # away the delay that they add. A net of more than eco_split_loads loads is
 # split by place instead (below): its pins' own capacitance is most of the load.
 set data_slew_limit 290
-proc eco_slow_nets {limit} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} continue
-    set sta_net [get_nets -of_objects $pin]
-    set net [$block findNet [get_full_name $sta_net]]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set name [$net getName]
-    if {![dict exists $nets $name] || $slew > [lindex [dict get $nets $name] 0]} {
-      dict set nets $name [list $slew $sta_net]
-    }
-  }
-  return $nets
-}
+source [file join [file dirname [info script]] slow_nets.tcl]
 
 # Group a slow net's load pins by place: k-means on the pins' locations in um,
 # started from pins spread evenly along the list sorted by y then x, for a
@@ -218,10 +203,9 @@ proc eco_group_loads {loads count} {
   return $groups
 }
 
-proc eco_data_slew {limit tag} {
+proc eco_data_slew {nets limit tag} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set nets [eco_slow_nets $limit]
   set inserted 0
   set resized 0
   dict for {name item} $nets {
@@ -539,7 +523,7 @@ if {$round eq "clock"} {
 
 # Slow edges on the extracted wires
 if {$round eq "hold"} {
-  eco_data_slew $data_slew_limit 0
+  eco_data_slew [eco_slow_nets $data_slew_limit] $data_slew_limit 0
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -557,7 +541,10 @@ if {[info exists ::env(VFF_ECO_STOP_BEFORE_ROUTE)]} {
 # judged: in run 19 the hold round's own buffers left 67 pins over sign-off's
 # 320 ps, seen only in the round's final report. So the routed database is
 # extracted again, and while any pin is over the limit, its nets are repaired
-# and routed again, twice at most.
+# and routed again, twice at most. The check runs in a session of its own
+# (slew_check.tcl), as sign-off does: in run 27 this session's timer kept the
+# slew from before the split on the loads of two split nets (304.2 ps, where a
+# new session read 34 to 39 ps), and each pass buffered them again.
 eco_route $snapshot
 if {$round eq "hold"} {
   for {set pass 1} {1} {incr pass} {
@@ -566,15 +553,25 @@ if {$round eq "hold"} {
     set spef $::env(RESULTS_DIR)/${output}_pass$pass.spef
     exec env VFF_EXTRACT_INPUT=${output}_pass VFF_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
       [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+    set slew_list $::env(RESULTS_DIR)/${output}_pass$pass.slew
+    exec env VFF_SLEW_INPUT=${output}_pass VFF_SLEW_SPEF=$spef VFF_SLEW_LIMIT=$data_slew_limit \
+      VFF_SLEW_OUT=$slew_list $::env(OPENROAD_EXE) -exit -no_splash \
+      [file join $eco_dir slew_check.tcl] >@ stdout 2>@ stderr
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
     }
-    set slow [eco_slow_nets $data_slew_limit]
+    set slow [dict create]
+    set stream [open $slew_list]
+    while {[gets $stream line] >= 0} {
+      lassign $line name slew
+      dict set slow $name [list $slew [get_nets $name]]
+    }
+    close $stream
     puts "eco: slew check $pass: [dict size $slow] nets over $data_slew_limit ps"
     if {![dict size $slow] || $pass > 2} break
     set snapshot [eco_snapshot]
     global_route -start_incremental
-    eco_data_slew $data_slew_limit $pass
+    eco_data_slew $slow $data_slew_limit $pass
     eco_legalize $snapshot
     check_placement -verbose
     eco_route $snapshot
