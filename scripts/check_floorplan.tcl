@@ -394,6 +394,7 @@ report chains [expr {$chain_errors == {}}] [expr {$chain_errors == {} ? "lengths
 set plain {}
 set loose {}
 set kept 0
+set spares 0
 set scan_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -406,6 +407,10 @@ foreach inst [$block getInsts] {
     if {[shift_source [[$inst findITerm SE] getNet]] ne {port scan_en}} {
       lappend loose $name
     }
+  } elseif {[string match spare_* $name]} {
+    # Spare flops stay off the chains with SE tied low until a metal-only
+    # change uses one (scripts/check_spares.tcl checks their ties).
+    incr spares
   } elseif {[string match SDF* $master_name]} {
     incr scan_count
     if {![dict exists $chained $inst] || [shift_source [[$inst findITerm SE] getNet]] ne {port scan_en}} {
@@ -418,7 +423,7 @@ foreach inst [$block getInsts] {
   }
 }
 report scan [expr {$plain == {} && $loose == {}}] \
-  [expr {$plain == {} && $loose == {} ? "$scan_count scan flops all chained, $kept reset and catch flops kept, every SE on scan_en" \
+  [expr {$plain == {} && $loose == {} ? "$scan_count scan flops all chained, $kept reset and catch flops kept, $spares spare flops off the chains, every SE on scan_en" \
     : "without scan: [lrange $plain 0 4] ([llength $plain]), unchained or SE loose: [lrange $loose 0 4] ([llength $loose])"}]
 
 # check that every cell has a tap within reach along its row
