@@ -759,6 +759,64 @@ its own lane beside the zoning columns, port 0 northmost. The buffer-manager pin
 the north edge above the admission unit, in the middle 40% of the edge. The APB, clock,
 reset and scan pins are on the south edge at the foot of the spine.
 
+Spare cells
+-----------
+
+The layout holds spare cells, so that a small logic fix after hand-off can be made by
+changing metal and vias only. The spares stage of the flow (``flow/spares/spares.tcl``)
+places them after the global placement, among the logic, and the legalization that
+follows gives them their final rows. They stand in islands of two rows, each about
+2 um wide.
+
+==============  =====================================  ======================================
+Row             Cells                                  Use in a fix
+==============  =====================================  ======================================
+1               SDFHx1, XOR2x1, TIELOx1                a new state bit or pipeline stage, a
+                                                       polarity or compare change, the tie
+2               NAND2x1, NOR2x1, INVx1, BUFx2, AO22x1  a qualified enable, a decode term, a
+                                                       2:1 select (AO22 with an INV)
+3 (control)     NAND2x1, NOR2x1, SDFHx1                more of the same near the control
+                                                       registers
+==============  =====================================  ======================================
+
+The mix follows the changes that the control logic is likely to need: an extra
+qualifier on a register-block write or read strobe, a changed admission or release
+condition, a lookup valid or arbiter term, or an egress lane enable or tag condition.
+Each of these is a NAND, NOR or inverter term, a select between two signals or one
+more register bit. ASAP7 has no mux cell, so the AO22 serves as the select. All spares
+are LVT, the flow's main Vt, because a threshold swap is not a metal-only change.
+
+The islands are set on a hexagonal lattice over the core, each point moved to the
+nearest free site, and the cells that the lattice leaves uncovered get further islands,
+each at the free site that covers the most of them. A free site is at least 3 um from
+every macro, outside the channels between macros that stand less than 16 um apart, and
+at least 5 um from the sites of the clock trunk's buffers and 2 um from the trunk's
+column above the clock pin. Each lattice cell has a radius of 13.5 um, which leaves
+1.5 um for the half width of an island and the legalizer's moves, so every logic cell
+has a spare of each kind within 15 um. ``make check_spares`` checks this on the final
+layout. The islands nearest the centres of the control registers get the third row:
+two in the register block, one each in the admission unit and the lookup, and one in
+each egress unit.
+
+Every spare input is tied low through the island's own TIELOx1, on a net named
+``spare_<island>_tielo``, and every spare output is left open. Cells are named
+``spare_<island>_<cell>_<n>`` (``spare_12_nand2x1_3``), so a later sign-off of a
+metal-only change can except ``spare_*`` from its frozen placement. The combinational
+spares, the ties and the tie nets are dont_touch, so no repair resizes or buffers them.
+The flops are not dont_touch, because a dont_touch flop stops the tree builder.
+
+The clock pin of each spare flop is on ``clk``, below the tree's ungated branches, so a
+fix that uses a spare flop needs no new clock wire, and the flop's skew and hold are
+those of the tree. The spare flops are scan flops with D, SE and SI tied low, so a new
+register can be put into a chain by metal too. They are not in the scan chains, and the
+floorplan check counts them apart. The shares of the clock summary count the spares as
+they are: the spare flops are ungated flops in the gated-flop share, and every spare is
+a cell in the Vt and hold-buffer shares.
+
+For a metal-only change, the nets of the fix are taken off their tie and connected to
+the spare pins, and the outputs of the spares that the fix uses are routed to their
+loads. The base layers, the placement and every other spare stay as they are.
+
 Power grid
 ==========
 

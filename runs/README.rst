@@ -70,4 +70,10 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 27  ECO slew step splits loads by    final      +21.0    0          +4.6     0        0         17,497     27_eco_slew_split_by_place.rst
     place (trial on run 26 clock                (shift)             (FF)              (deck)
     round); partial sign-off passes
+28  Spare cells after global         global     +16.6    0          +15.0    0        not run   17,583     28_spare_cells_to_global_route.rst
+    placement (trial on run 26       route
+    global placement)
+29  ECO slew check in its own        ECO hold   +16.0    0          +6.1     n/a      not run   n/a        29_eco_slew_check_in_a_session_of_its_own.rst
+    session (trial on run 27         round      (shift)
+    clock round)
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

@@ -21,6 +21,14 @@ if {[info exists ::env(VFF_IMAGE_MODE)] && $::env(VFF_IMAGE_MODE) eq "congestion
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 }
 
+# Or the spare cells, highlighted over the cells and macros (VFF_IMAGE_MODE=spares)
+if {[info exists ::env(VFF_IMAGE_MODE)] && $::env(VFF_IMAGE_MODE) eq "spares"} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  select -type Inst -name spare_* -highlight 0
+  gui::clear_selections
+}
+
 # Write the picture
 set png [file normalize $::env(VFF_IMAGE_PNG)]
 file delete -force $png
