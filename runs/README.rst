@@ -76,4 +76,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 29  ECO slew check in its own        ECO hold   +16.0    0          +6.1     n/a      not run   n/a        29_eco_slew_check_in_a_session_of_its_own.rst
     session (trial on run 27         round      (shift)
     clock round)
+30  Release candidate with spares    final      +20.0    0          +5.3     0        0         n/a        30_release_candidate_with_spares.rst
+    (fresh clone of 49e8289);
+    SIGNOFF FAIL on record
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

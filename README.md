@@ -18,35 +18,40 @@ FIFO macros beside their ingress lanes on the west, and the egress lanes on the 
 
 ## Status
 
-**Sign-off passes: SIGNOFF PASS.** Release 1.1 is tagged `v1.1`. Its layout was built
-from commit be6a9b9; the commit that the tag names adds only the documents, the run
-records, `runs/signoff.csv` and `signoff/pending` to it, so `make signoff` at the tag
-builds the same layout. The figures come from run 26 (`runs/26_release_run_of_the_lead_and_shift_repair.rst`):
+**Release 1.1 is the signed-off layout: SIGNOFF PASS.** The head of the branch adds
+spare cells and a new ECO slew check and is **not signed off**: its release run (run
+30) failed.
+
+| Release | Layout built from | Records | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | ab66f31 | d30433d | 22 | SIGNOFF PASS |
+| 1.1 | be6a9b9 | 6b11208 | 26 | SIGNOFF PASS |
+| 1.2 (not released) | 49e8289 | this commit | 30 | SIGNOFF FAIL on `record`; the spare check fails |
+
+A release is named by the commit that its layout is built from; the records commit
+adds only documents, run records, `runs/signoff.csv` and `signoff/pending`, so
+`make signoff` there builds the same layout. The target table below gives release
+1.1's figures, from run 26 (`runs/26_release_run_of_the_lead_and_shift_repair.rst`):
 `make signoff` in a fresh clone of be6a9b9 with an empty build folder, in one
 invocation, 2 h 17 min on 15 cores. Sign-off gave SIGNOFF PASS with 28 checks passed
-(lock, frozen, antenna, rebuilt, levels and faults not applicable; the clone had no
-locked copy beside it), and every one of the project's own checks that `make signoff`
-runs passed. On that build, the whole sign-off with `--record` in the main checkout
-passed with the lock compared and wrote `runs/signoff.csv` from run 26, and
-`signoff run signoff/vff_slice.toml --release` in the main checkout passed with 29
-checks, with the one project item below in `signoff/pending`.
+(lock, frozen, antenna, rebuilt, levels and faults not applicable), and every one of
+the project's own checks passed. The whole sign-off with `--record` in the main
+checkout then passed with the lock compared, and `--release` passed with 29 checks.
 
-Against release 1.0 (run 22, commit ab66f31), release 1.1 meets the SRAM lead at both
-corners: the flow sets it to 31 ps at SS, which gave 29.7 ps at SS and 21.0 ps at FF
-(19.8 ps at FF in run 22, under the project's window of 20 to 60 ps). It also counts
-the flow's port delays from the register nearest the FF mean arrival, has the ECO read
-the flow's constraints again on its extracted layout, and repairs the reset paths of
-shift mode in the ECO's hold round as well (runs 23 to 25 found each of these).
-
-**After the tag, the head of the branch changes the ECO's slew step and is not signed
-off from an empty folder.** A net of more than 24 loads is now split into groups by
-place, each behind a buffer at its centre, in place of a stronger driver or a buffer
-beside it. A trial on run 26's clock round (run 27,
-`runs/27_eco_slew_split_by_place.rst`: the hold round, the final stage and nine
-sign-off checks, all passed) took the worst slew from 317.6 ps to 285.9 ps against
-320 ps, with shift-mode setup at +21.0 ps and hold at +4.6 ps. The round's own slew
-check still reads stale figures for the split nets and adds buffers that are not
-needed; its cause is not yet found.
+**Release 1.2 candidate (run 30, `runs/30_release_candidate_with_spares.rst`).** The
+flow now places 640 spare cells and 88 tie cells in 88 islands after the global
+placement (`flow/spares/spares.tcl`, described in the specification's floorplan
+chapter and in the integration guide), and the ECO's hold round checks the slew of
+its routed edits in a session of its own (run 29 found the old check reading a stale
+timing graph). `make signoff` in a fresh clone of 49e8289 with an empty build folder,
+in one invocation (2 h 28 min), gave SIGNOFF FAIL: 27 checks passed and `record`
+failed, because the number of excepted endpoints moved from 4,972 to 4,974 while
+`runs/signoff.csv` still held run 26's figures. Of the project's own checks, the new
+spare check failed: three hold buffers that the repair after the tree placed in the
+pocket between two FIFO macros have no spare within 15 um (the nearest 15.x um).
+Idle power rose from 10.3% to 14.2% of busy power (limit 15%) and skew from 63.6 to
+72.5 ps at SS, both because the 96 spare flops are on the ungated clock. The other own
+checks passed. `--release`, `make views` and `make clock_summary` were not run on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,13 +94,13 @@ ports can catch it, and shows the assertion in `vff_egress` catching it in RTL
 simulation. The mutation check simulates a flattened copy of the design without
 assertions or internal names, and its own proof that the mutant changes no output runs
 under an 18 s CPU limit that the configuration's patience does not raise (tried at 3,
-10 and 40), and ends undecided. The item stands as a fault of the tool, with
+10 and 40), and ends undecided. Tried again on the head of the branch with signoff 1.6d: the same survivor, its proof under a 20 s CPU limit with an empty log. The item stands as a fault of the tool, with
 `make lane_gate` in its place; the mutation check itself passes.
 
 Known weaknesses, also in `doc/integration.rst`: in release 1.1 the worst slew is
 317.6 ps at FF against 320 ps, on the scan flops' SE pins behind one scan-enable net of
 92 loads, which the ECO's slew step of that release (a stronger driver or a buffer
-beside it) cannot speed up; the head of the branch splits such nets (run 27, above). The ECO's
+beside it) cannot speed up; the head of the branch splits such nets (runs 27 and 30, where the worst slew is not yet read from a passing run). The ECO's
 detailed route stopped once on DRT-1231 in run 22, on a flop that the ECO had not
 moved, and its retry routed it; run 26 needed no retry. The `rtl` comparison passes
 with 224 of 30,821 compare points resting on 64 random runs of 20,000 cycles rather than
@@ -103,12 +108,12 @@ a proof (CRC states). The locked size limit, cells = 100000, is a ceiling on gro
 twice the planned count; run 26 had 45,200 cells at synthesis and 42,497 logic cells
 at sign-off.
 
-`doc/clock_summary.rst` is generated from run 26's final layout. `make views` on run
+`doc/clock_summary.rst` is generated from run 26's final layout (release 1.1). `make views` on run
 26's build wrote every view (GDS, LEF, slow and fast Liberty each in a session of its
 own, both netlists, SPEF, the stand-alone constraints of both modes, the scan chain
 description and the manifest), and its checks passed. `make ci` passed on commit
-be6a9b9 (23 min 16 s, sharing the machine with run 26) and on 6b11208, the tagged
-release commit (19 min 47 s), each in a fresh clone with an empty HOME.
+be6a9b9 (23 min 16 s, sharing the machine with run 26) and on 6b11208, the
+release commit (19 min 47 s), each in a fresh clone with an empty HOME. `make ci` has not been run on the head of the branch, whose `ci` target now runs the spares stage.
 
 ## Use
 
@@ -122,7 +127,8 @@ and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`.
 | `make bench` | the testbench runs alone |
 | `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make final` | the flow up to that stage; each stage is redone only when its inputs' content changes (`eco` and `eco_hold` are the two rounds of the timing ECO on the routed database) |
 | `make views` | the hand-off views in `build/views` |
-| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (2 h 17 min from an empty build folder on 15 cores, run 26) |
+| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks (2 h 28 min from an empty build folder on 15 cores, run 30) |
+| `make check_spares` | the spare cells of the final layout: mix, ties, open outputs, clocks and a spare of each kind within 15 um of every logic cell |
 | `make rtl_fabric` | the proof on the RTL that bit 4 of the lookup's fabric index is always 0 |
 | `make lane_gate` | the proof that an egress lane with its clock-gate enable held at 1 is equal at its ports to the lane as built, and a testbench run that shows the idle-gate assertion catching the held gate |
 | `make floorplan_drop` | the static drop of the floorplan's grid at 3.5 W/mm2 with the macro loads |
