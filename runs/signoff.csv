@@ -7,16 +7,16 @@ vff_slice,bench_idle_end_ns,19800
 vff_slice,bench_idle_start_ns,17600
 vff_slice,bench_port_bits_per_cycle,64
 vff_slice,bench_request_gap_cycles,1
-vff_slice,cell_area_um2,7978.53
+vff_slice,cell_area_um2,8094.36
 vff_slice,core_area_um2,29550.7
 vff_slice,die_area_um2,30583.6
-vff_slice,excepted_endpoints,4972
+vff_slice,excepted_endpoints,4974
 vff_slice,exceptions,23
-vff_slice,hold_slack_ns,0.004633
+vff_slice,hold_slack_ns,0.005337
 vff_slice,max_delays_ns,1
 vff_slice,period_ns,1
-vff_slice,power_mw,90.2679
-vff_slice,setup_slack_ns,0.028689
+vff_slice,power_mw,91.2718
+vff_slice,setup_slack_ns,0.020042
 vff_slice,synth_cells,45200
-vff_slice,timed_endpoints,53639
-vff_slice,wire_length_um,419853
+vff_slice,timed_endpoints,53645
+vff_slice,wire_length_um,422052
