@@ -41,7 +41,8 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/floo
 FLOW_INPUTS = $(filter-out flow/sdc/vff_slice_func.sdc flow/sdc/vff_slice_shift.sdc \
 	flow/synth/% flow/spares/% flow/cts.mk flow/cts/% flow/eco/% flow/final/% flow/views/%, \
 	$(sort $(shell find flow -type f)))
-SPARE_INPUTS = $(wildcard flow/spares/*) flow/cts/clock_tree.tcl
+SPARE_INPUTS = flow/spares/spares.tcl flow/spares/spare_sites.tcl flow/cts/clock_tree.tcl
+TOPUP_INPUTS = flow/spares/topup.tcl flow/spares/spare_sites.tcl flow/cts/clock_tree.tcl flow/eco/route_edits.tcl
 CTS_INPUTS = $(wildcard flow/cts.mk flow/cts/*)
 SETTINGS = $(FLOW_HOME) $(DONT_USE_CELLS) $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
@@ -66,13 +67,13 @@ endef
 
 .PHONY: help
 help:
-	@echo "Flow:   synth floorplan global_place spares place cts route eco eco_hold final"
+	@echo "Flow:   synth floorplan global_place spares place cts route eco eco_hold spares_topup final"
 	@echo "Checks: bench check_place check_floorplan early ci signoff"
 	@echo "Views:  views clock_summary"
 	@echo "Other:  clean"
 
 # Flow stages
-.PHONY: synth floorplan global_place spares place cts route eco eco_hold final
+.PHONY: synth floorplan global_place spares place cts route eco eco_hold spares_topup final
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -98,7 +99,9 @@ cts: place
 
 # The routed database is kept as 5_route_base.odb. The timing ECO on it runs in
 # two rounds (flow/eco/eco.tcl): the clock round writes 5_4_eco.odb, and the
-# hold round on that writes the 5_route.odb that the final stage reads.
+# hold round on that writes 5_5_eco_hold.odb (moved from 5_route.odb, so
+# that the late spares run again after it). The late spares on that
+# (flow/spares/topup.tcl) write the 5_route.odb that the final stage reads.
 ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl
 route: cts
 	$(call stage,route,cts,,$(RESULTS)/5_route_base.odb,do-route,\
@@ -110,12 +113,17 @@ eco: route
 		grep -q '^eco: done' $(LOGS)/5_4_eco.log)
 
 eco_hold: eco
-	$(call stage,eco_hold,eco,,$(RESULTS)/5_route.odb,\
+	$(call stage,eco_hold,eco,,$(RESULTS)/5_5_eco_hold.odb,\
 		$(ECO_RUN) VFF_ECO_ROUND=hold RUN_LOG_NAME_STEM=5_5_eco_hold,\
-		grep -q '^eco: done' $(LOGS)/5_5_eco_hold.log)
+		grep -q '^eco: done' $(LOGS)/5_5_eco_hold.log && mv $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_hold.odb)
 
-final: eco_hold
-	$(call stage,final,eco_hold,$(wildcard flow/final/*),$(RESULTS)/6_final.gds,do-finish do-gds)
+spares_topup: eco_hold
+	$(call stage,spares_topup,eco_hold,$(TOPUP_INPUTS),$(RESULTS)/5_route.odb,\
+		run RUN_SCRIPT=$(CURDIR)/flow/spares/topup.tcl RUN_LOG_NAME_STEM=5_6_spares_topup,\
+		grep -q '^topup: done' $(LOGS)/5_6_spares_topup.log)
+
+final: spares_topup
+	$(call stage,final,spares_topup,$(wildcard flow/final/*),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 # Hand-off views
 # GDS, LEF with pin placement, Liberty for each corner (each written in a

@@ -798,6 +798,20 @@ layout. The islands nearest the centres of the control registers get the third r
 two in the register block, one each in the admission unit and the lookup, and one in
 each egress unit.
 
+The repairs after the tree place more cells, hold buffers above all, and some land where
+the spares stage set no island: in a channel between macros, or at a place that the
+legalizer and the repair moved beyond the reach. A second stage, the late spares
+(``flow/spares/topup.tcl``), therefore reads the routed database after the hold round
+and finds every logic cell without a spare of each kind within 14.5 um. For each such
+group it puts one island of all eight cells beside it, cell by cell, in the free sites
+nearest to the group, with the placer's padding to its neighbours, so that no placed cell
+moves. It routes only the new nets and the clock leaves that gained a flop, and puts the
+fill back. The late islands continue the numbering of the first ones and follow the same
+rules of names, ties and dont_touch. The clock pin of a late spare flop goes on the leaf of
+the nearest spare flop that has a leaf of its own, so that no working flop's clock
+changes; such a leaf can be some 30 um away, so the late flop's clock arrives later than
+its neighbours' and a fix that uses it checks its hold.
+
 Every spare input is tied low through the island's own TIELOx1, on a net named
 ``spare_<island>_tielo``, and every spare output is left open. Cells are named
 ``spare_<island>_<cell>_<n>`` (``spare_12_nand2x1_3``), so a later sign-off of a

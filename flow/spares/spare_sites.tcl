@@ -388,3 +388,12 @@ proc spare_sites::snap_x {x_dbu} {
   lassign [lindex $rows 0] lower x0 x1 orient site
   expr {$x0 + (($x_dbu - $x0) / $site) * $site}
 }
+
+# The LVT master of a cell kind
+proc spare_sites::master {cell} {
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 981 "Spares: no cell ${cell}_ASAP7_75t_L."
+  }
+  return $master
+}

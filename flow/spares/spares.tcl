@@ -61,7 +61,9 @@ foreach point [spare_sites::lattice $reach] {
   }
 }
 set islands [spare_sites::cover $cells $sites $reach $start]
-puts "spares: [llength $islands] islands cover every logic cell within $reach um"
+# Cells that no free site reaches (those over the macros' rows at global
+# placement) are named above; the late spares (topup.tcl) cover the final cells.
+puts "spares: [llength $islands] islands, within $reach um of every logic cell that a free site reaches"
 
 # Give the islands nearest the control registers a third row
 set control_islands {}
@@ -100,10 +102,7 @@ foreach island $islands {
     set masters {}
     set width 0
     foreach cell $row {
-      set master [$db findMaster ${cell}_ASAP7_75t_L]
-      if {$master eq "NULL"} {
-        utl::error FLW 981 "Spares: no cell ${cell}_ASAP7_75t_L."
-      }
+      set master [spare_sites::master $cell]
       lappend masters $master
       incr width [$master getWidth]
     }
