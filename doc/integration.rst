@@ -303,36 +303,40 @@ centred at x = 118.013 um) ends at x = 119.96 um, so both edges carry both nets.
 Spare cells
 ===========
 
-The layout holds 640 spare cells in 88 islands over the standard-cell area, each tied
-low through its own TIELOx1 (88 more cells), so that a logic fix after hand-off can be
-made in metal and vias alone (run 30). Every logic cell of the global placement has a
-spare of each kind within 15 um. On run 30's final layout three hold buffers in the
-pocket between FIFO macros F3 and F2 do not, so the spare check fails there. The islands nearest the control registers of the register block, the
-admission unit, the lookup and each egress unit carry a third row. The mix, the
-placement rules and the names are given in *vff_slice specification* (Floorplan,
+The layout holds 661 spare cells in 91 islands over the standard-cell area, each tied
+low through its own TIELOx1 (91 more cells), so that a logic fix after hand-off can be
+made in metal and vias alone (run 32). The spares stage places 88 islands after the
+global placement; the late spares after the ECO's hold round add 3 more beside the
+cells that the repairs placed out of reach, one of them in the channel between FIFO
+macros F3 and F2. Every logic cell of the final layout has a spare of each kind within
+15 um (worst 14.4 um, run 32). The islands nearest the control registers of the register
+block, the admission unit, the lookup and each egress unit carry a third row. The mix,
+the placement rules and the names are given in *vff_slice specification* (Floorplan,
 Spare cells).
 
 =========  =====  =============================================
 Cell       Count  Note
 =========  =====  =============================================
-NAND2x1    96
-NOR2x1     96
-INVx1      88
-BUFx2      88
-XOR2x1     88
-AO22x1     88     2:1 select with an INVx1 on the select
-SDFHx1     96     clock on ``clk``, D, SE and SI tied low
-TIELOx1    88     one for each island
+NAND2x1    99
+NOR2x1     99
+INVx1      91
+BUFx2      91
+XOR2x1     91
+AO22x1     91     2:1 select with an INVx1 on the select
+SDFHx1     99     clock on ``clk``, D, SE and SI tied low
+TIELOx1    91     one for each island
 =========  =====  =============================================
 
-To make a metal-only change, you synthesise the changed RTL, map the changed cones
-onto the nearest spares, move the nets of the fix from the island's tie net
-(``spare_<island>_tielo``) to the spare pins, route only the changed nets, and sign
-off with the base layers frozen and ``spare_*`` excepted from the frozen placement. A
-spare flop is already on a leaf of the clock tree, so it needs no clock wire. To scan
-it, you cut a chain between two neighbouring flops and put the spare's SI and QN into
-the gap, and the chain then inverts once more. The scan chain description of the
-release lists no spare flop.
+To make a metal-only change, you synthesise the changed RTL, map the changed cones onto
+the nearest spares, move the nets of the fix from the island's tie net
+(``spare_<island>_tielo``) to the spare pins, route only the changed nets, and sign off
+with the base layers frozen and ``spare_*`` excepted from the frozen placement. A spare
+flop is already on a leaf of the clock tree, so it needs no clock wire. The flop of a
+late island (islands 88 to 90) hangs on the leaf of another spare flop, up to 28 um
+away, so its clock comes later than its neighbours'; check hold on a fix that uses it.
+To scan it, you cut a chain between two neighbouring flops and put the spare's SI and
+QN into the gap, and the chain then inverts once more. The scan chain description of
+the release lists no spare flop.
 
 SRAM views
 ==========

@@ -61,3 +61,6 @@ Not done on this run: ``signoff run --release``, ``make views``, ``make clock_su
 the layout picture and the worst paths. The whole sign-off with ``--record`` in the
 main checkout on this build then passed with the lock compared (SIGNOFF PASS, 28
 checks passed, record not applicable) and wrote runs/signoff.csv from run 30.
+
+Later: the late spares stage (run 31) puts an island beside the three hold buffers, and
+the spare check passes on its output.

@@ -79,4 +79,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 30  Release candidate with spares    final      +20.0    0          +5.3     0        0         n/a        30_release_candidate_with_spares.rst
     (fresh clone of 49e8289);
     SIGNOFF FAIL on record
+31  Late spares on run 30 hold-      final      +20.0    0          +5.3     0        0         17,612     31_late_spares_on_run_30.rst
+    round database (trial); whole                                   (FF)              (deck)
+    SIGNOFF PASS with --record
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
