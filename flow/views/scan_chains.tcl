@@ -126,12 +126,21 @@ if {![llength $chains]} {
 }
 
 # Check that every scan flop sits on a chain
+# The spare flops (spare_*, SI on their island's tie) are on no chain, and are
+# counted apart, as the floorplan check counts them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
-    incr scan_flops
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} continue
+  set net [$si getNet]
+  if {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_tielo [$net getName]]} {
+    incr spare_flops
+    continue
   }
+  incr scan_flops
 }
+puts "scan chains: $spare_flops spare flops, tied and on no chain"
 if {$scan_flops != $total} {
   fail "$total flops on the chains, but the netlist holds $scan_flops scan flops"
 }
@@ -150,6 +159,7 @@ puts $stream [join {
   "# inverted, so a bit leaves a chain of N flops after N shifts, inverted when N"
   "# is odd. The scan-inserted netlist (vff_slice_scan.v) is written from placement,"
   "# before the chains are stitched again after the clock tree, so its order differs."
+  "# The spare flops (spare_*) are on no chain: their SI, SE and D are tied low."
   "#"
   "# chain INDEX SCAN_IN SCAN_OUT DOMAIN LENGTH"
   "#   one line for each chain, followed by its flops"
