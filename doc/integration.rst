@@ -19,7 +19,7 @@ Hand-off views
 (``6_final.odb`` with its extracted parasitics ``6_final.spef``), checks the
 constraints and the scan chains that it derives from that database, and lists the
 files with their sizes and SHA-256 digests in ``MANIFEST``. Give the run's name and commit on the command line,
-for example ``make views RUN_NAME="run 26" RUN_COMMIT=be6a9b9``, so that the generated
+for example ``make views RUN_NAME="run 32" RUN_COMMIT=19b4229``, so that the generated
 files carry them.
 
 .. list-table::
@@ -113,10 +113,11 @@ south  M5     ``clk``, ``rst_n``, ``pclk``,   the foot of the lookup spine, betw
               ``scan_out``
 =====  =====  ==============================  =============================================
 
-In the LEF of run 26 each ingress or egress group spans about 7.1 um of its lane, the
-buffer-manager pins run from x = 83.3 to 86.5 um and the south pins from x = 71.9 to
-81.7 um. The abstract blocks every layer from M1 to M9 over the whole block, so no
-chip route crosses it, and its supply pins are the M9 straps of `Power`_.
+In the LEF of run 32 (its pins are those of run 26, line for line) each ingress or
+egress group spans about 7.1 um of its lane, the buffer-manager pins run from x = 83.3
+to 86.5 um and the south pins from x = 71.9 to 81.7 um. The abstract blocks every layer
+from M1 to M9 over the whole block, so no chip route crosses it, and its supply pins
+are the M9 straps of `Power`_.
 
 Port budgets
 ============
@@ -157,9 +158,9 @@ egress output register directly. The resets are asynchronous at the pins, and th
 paths inside the block are bounded at 1 ns without a hold check.
 
 The hand-off constraints show the mean arrival of each clock at each corner in their
-header. In run 26 the reference register of ``clk`` in the functional mode is reached
-254.7 ps (early) to 302.4 ps (late) after the clock pin at SS, and 163.4 ps to
-196.3 ps at FF.
+header. In run 32 the reference register of ``clk`` in the functional mode is reached
+243.7 ps (early) to 297.6 ps (late) after the clock pin at SS, and 158.7 ps to
+188.2 ps at FF.
 
 Clocks
 ======
@@ -181,9 +182,9 @@ block's ``clk`` pin as one sink, so it must reach that pin earlier than the chip
 registers that talk to the block by the block's own insertion delay, or the port
 budgets above are lost to skew. The Liberty views give that delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``pclk``, and
-*vff_slice clock summary* gives the spread of the arrivals. In run 26 the flops and SRAM
-clock pins of ``clk`` are reached 261.0 to 324.7 ps after the pin at SS and 164.9 to
-219.8 ps after it at FF.
+*vff_slice clock summary* gives the spread of the arrivals. In run 32 the flops and SRAM
+clock pins of ``clk`` are reached 253.9 to 326.4 ps after the pin at SS and 153.9 to
+218.1 ps after it at FF.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between the two passes a two-flop
 synchronizer or is held stable and sampled after one, and each such path is bounded at
@@ -292,7 +293,7 @@ VSS    37, 87                  36, 86, 136, 186, 236
 
 The specification's limit is 2.5% of the supply (17.5 mV at 0.7 V) on each rail, from
 these bumps to the cells, and it belongs to the block's own grid alone. Sign-off read
-1.57% on VDD and 1.73% on VSS at 90.3 mW on the final layout of run 26. The drop of the
+1.58% on VDD and 1.74% on VSS at 91.3 mW on the final layout of run 32. The drop of the
 chip's grid and package up to these bumps adds to the block's, so the chip's budget
 must hold the block's 2.5% and, above it, a share of its own. If your bumps stand elsewhere
 over the block, the block's drop no longer holds and must be analysed again with feed
@@ -353,8 +354,8 @@ real memories and their views at every corner, and put their layout into the GDS
 Open items and known weaknesses
 ===============================
 
-Sign-off passes on run 26 (SIGNOFF PASS, and ``signoff run --release``). Every one of
-the project's own checks passes there. One item stands open in ``signoff/pending`` as a
+Sign-off passes on run 32, release 1.2 (SIGNOFF PASS, and ``signoff run --release``).
+Every one of the project's own checks passes there. One item stands open in ``signoff/pending`` as a
 fault of the sign-off tool (the surviving mutant below), and the weaknesses below are
 known.
 
@@ -367,16 +368,13 @@ known.
    * - SRAM clock lead
      - The SRAM clock pins are padded to arrive 31 ps before the mean flop arrival at
        SS. The delay chains that set this shrink more at FF than the flops' wires, so
-       the lead was 29.7 ps at SS and 21.0 ps at FF in run 26, 1.0 ps above the
+       the lead was 29.1 ps at SS and 21.0 ps at FF in run 32, 1.0 ps above the
        bottom of the project's window of 20 to 60 ps at FF. Both figures rest on the
        typical-only SRAM views.
    * - Slew on the scan enable
-     - The worst slew in sign-off is 317.6 ps at FF (314.7 ps at SS) against the
-       limit of 320 ps, on the scan flops' SE pins that one net of 92 loads drives.
-       The ECO's slew step of run 26 buffers beside a driver or resizes it, which
-       cannot speed up such a net. A later ECO step splits such a net's loads by
-       place; a trial of it on run 26's clock round (run 27) read 285.9 ps, but it is
-       not yet in a signed-off layout.
+     - Release 1.1 had its worst slew, 317.6 ps at FF against 320 ps, on the scan
+       flops' SE pins behind one net of 92 loads. The ECO's hold round now splits a
+       slow net's loads by place, and run 32's worst slew is 279.9 ps at SS.
    * - SRAM input hold at FF
      - The hold checks at the SRAM inputs rest on the typical-only views, derated by
        10%. Run them again with the real memories.
@@ -389,10 +387,15 @@ known.
        assertions or internal names, and its own proof does not finish at this size.
    * - ECO router retry
      - The ECO's detailed route can stop on DRT-1231 on a cell that the ECO did not
-       move (run 22: ``u_regs.vf_id[163]``); it then destroys the wires of that cell's
-       nets and routes again, which passed each time it was needed. Run 26 needed
-       no retry.
+       move; it then destroys the wires of that cell's nets and routes again, which
+       passed each time it was needed. Run 32 needed it once in each round, each time
+       on a FIFO flop's SE pin.
+   * - Idle power and skew of the spare flops
+     - The spare flops sit on the ungated clock, on free branches of their own. Idle
+       power is 14.2% of full load against 15% (10.3% in release 1.1), and skew at SS
+       72.5 ps against 80 ps (63.6 ps). Hanging the spare flops under a gated branch
+       was not tried.
    * - RTL comparison
-     - Sign-off's comparison of the netlist with the RTL passes, but 224 of 30,821
+     - Sign-off's comparison of the netlist with the RTL passes, but 223 of 30,821
        compare points (CRC states) rest on 64 random runs of 20,000 cycles, not on a
-       proof (run 26).
+       proof (run 32).

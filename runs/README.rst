@@ -82,4 +82,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 31  Late spares on run 30 hold-      final      +20.0    0          +5.3     0        0         17,612     31_late_spares_on_run_30.rst
     round database (trial); whole                                   (FF)              (deck)
     SIGNOFF PASS with --record
+32  Release 1.2: spares and late     final      +20.0    0          +5.3     0        0         17,612     32_release_run_with_late_spares.rst
+    spares (fresh clone of                                          (FF)              (deck)
+    19b4229); SIGNOFF PASS
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================
