@@ -26,7 +26,7 @@ session of its own to release 1.1.
 |---|---|---|---|---|
 | 1.0 | ab66f31 | d30433d | 22 | SIGNOFF PASS |
 | 1.1 | be6a9b9 | 6b11208 | 26 | SIGNOFF PASS |
-| 1.2 | 19b4229 | the commit that adds `runs/32_release_run_with_late_spares.rst` | 32 | SIGNOFF PASS |
+| 1.2 | 19b4229 | 467a031 (views from 0ff13f9 on) | 32 | SIGNOFF PASS |
 | (candidate) | 49e8289 | d6ef1d1, d48eccd | 30 | SIGNOFF FAIL on `record`; the spare check failed |
 
 A release is named by the commit that its layout is built from; the records commit
