@@ -2,7 +2,7 @@ name,figure,value
 vff_slice,bench_busy_end_ns,17422
 vff_slice,bench_busy_start_ns,8361
 vff_slice,bench_cycles,22663
-vff_slice,bench_header_latency_cycles,10
+vff_slice,bench_header_latency_cycles,11
 vff_slice,bench_idle_end_ns,19800
 vff_slice,bench_idle_start_ns,17600
 vff_slice,bench_port_bits_per_cycle,64

@@ -200,7 +200,7 @@ module vff_slice_tb;
   class frame_record;
     int           port;
     int           sof;
-    int           first_edge;
+    int           sof_pin_cycle;
     int           tag;
     bit           contended;
     int           admit_last;
@@ -258,6 +258,7 @@ module vff_slice_tb;
   mac_frame driver_next [PORTS];
   int       driver_beat [PORTS];
   int       driver_gap [PORTS];
+  int       driver_shown [PORTS];
   bit       driver_hold [PORTS];
   bit       driver_accepted [PORTS];
 
@@ -335,6 +336,7 @@ module vff_slice_tb;
       driver_next[p] = null;
       driver_beat[p] = 0;
       driver_gap[p] = 0;
+      driver_shown[p] = 0;
       driver_hold[p] = 1'b0;
       driver_accepted[p] = 1'b0;
       traffic_left[p] = 0;
@@ -425,7 +427,7 @@ module vff_slice_tb;
     e = new();
     e.port = p;
     e.sof = sof;
-    e.first_edge = rx_sof[p];
+    e.sof_pin_cycle = rx_sof[p];
     e.tag = tag;
     e.has_vft = has_vft;
     e.frame_vfid = vfid;
@@ -547,7 +549,7 @@ module vff_slice_tb;
     e.state = ST_FORWARD;
     e.chosen = chosen;
     e.req_edge = c;
-    if (c - e.first_edge > latency_max) latency_max = c - e.first_edge;
+    if (c - e.sof_pin_cycle > latency_max) latency_max = c - e.sof_pin_cycle;
     latency_count++;
     if (!e.contended && c - e.sof != LOOKUP_LATENCY)
       error($sformatf("%s uncontended, bm_req after %0d cycles, pipeline gives %0d", entry_text(e), c - e.sof,
@@ -654,7 +656,8 @@ module vff_slice_tb;
       rx_in_frame[p] = 1'b1;
       rx_discard[p] = !rx_armed[p];
       rx_beats[p] = 0;
-      rx_sof[p] = edge_no;
+      // time the latency from the cycle the SOF beat first stood at the pins
+      rx_sof[p] = (driver_beat[p] == 0) ? driver_shown[p] : edge_no - 1;
       rx_tag[p] = tag;
       rx_bytes[p].delete();
       rx_entry[p] = null;
@@ -805,6 +808,7 @@ module vff_slice_tb;
             driver_frame[p] = driver_next[p];
             driver_next[p] = null;
             driver_beat[p] = 0;
+            driver_shown[p] = int'(cycle);
           end
         end
       end
