@@ -92,8 +92,9 @@ First review
        the core perform the write while the APB side answers ``pslverr``, and a pulse
        shorter than a ``pclk`` period may be missed, repeating or hanging a transfer.
      - Medium
-     - A catch flag in the ``pclk`` domain that sets at once and clears two ``pclk``
-       edges after ``rst_n`` rises, ``pslverr`` and a dropped request while it is set, a
+     - A catch flag in the ``pclk`` domain that sets at once and clears once a two-flop
+       ``pclk`` synchronizer shows ``rst_n`` high, ``pslverr`` and a dropped request while
+       it is set (seen clear by the sixth ``pclk`` edge after ``rst_n`` rises), a
        core that acts only on a request edge after its reset, and no new request before
        the acknowledge is low.
      - apb_reset run (core reset pulses of 2, 15 and 40 ns during writes)

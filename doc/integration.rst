@@ -195,9 +195,10 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and
 asynchronous at the pins, and each is synchronized in its own domain for assertion and
-release, so you may assert and release either at any time. A low pulse on ``rst_n`` of
+release, so the moments of assertion and release are free. A low pulse on ``rst_n`` of
 at least 2 ``clk`` periods always resets the core, and a shorter one is still seen by
-the APB side.
+the APB side. ``presetn`` must stay low for at least 2 ``pclk`` periods with ``pclk``
+running, because the APB slave samples it only on ``pclk`` edges.
 
 .. list-table::
    :header-rows: 1

@@ -78,9 +78,10 @@ the use of ``tkeep`` and the CRC are given in *vff_slice specification*, section
 format and byte order.
 
 The MAC leaves at least one idle cycle (``tvalid`` low) between frames. With legal
-traffic (frames of at least 4 beats, 5 when tagged, prompt grants and ``tx<n>_tready``
-high) ``rx<n>_tready`` is high in every cycle in which the MAC offers a beat. A MAC that
-sends shorter frames or leaves no idle cycle is only slowed.
+traffic (frames of at least 4 beats, 5 when tagged, prompt grants (each within 32 cycles
+of its request at the pins) and ``tx<n>_tready`` high) ``rx<n>_tready`` is high in every
+cycle in which the MAC offers a beat. A MAC that sends shorter frames or leaves no idle
+cycle is only slowed.
 
 ``rx<n>_tready`` falls for these reasons:
 
@@ -91,9 +92,11 @@ sends shorter frames or leaves no idle cycle is only slowed.
   ``tx<n>_tready``,
 - the core is in reset or the table clear after it has not ended.
 
-Inside a frame only the FIFO level, a reset or the clear hold ``tready`` low. The exact
-rule is given in *vff_slice specification*, section Ingress. The ready output is decided
-one cycle ahead, so it may stay low for one cycle more than the condition needs.
+Inside a frame the FIFO level, a reset or the clear hold ``tready`` low, and so can a
+header or credit shortage, because ready is decided before the ingress sees whether the
+beat on the pins ends its frame. Legal traffic never meets the shortage. The exact rule
+is given in *vff_slice specification*, section Ingress. Because ready is decided one
+cycle ahead, it may stay low for one cycle more than the condition needs.
 
 Egress streams
 ==============
@@ -132,14 +135,15 @@ APB
 ===
 
 The slave follows APB3 with wait states. Its inputs are registered at the pins, and a
-transfer starts from the registered access phase. It then waits with ``pready`` low while
-it crosses to the core domain and back through two-flop synchronizers, so a register
-transfer completes about 5 ``pclk`` cycles after its access phase begins. A table
-command completes only after the table access is done. ``prdata`` and ``pslverr`` are
-valid in the cycle in which ``pready`` is high, and ``prdata`` is 0 for every write. The
-pin registers still show the finished access in the cycle after ``pready``, so that
-cycle is skipped. An APB3 master puts the setup phase of its next transfer there, so it
-sees no effect.
+transfer starts from the registered access phase. It then waits with ``pready`` low
+while it crosses to the core domain and back through two-flop synchronizers. With
+``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, a register transfer completes at most 7
+``pclk`` cycles after its access phase begins. A table command completes only after the
+table access is done, at most 9 ``pclk`` cycles after its access phase begins.
+``prdata`` and ``pslverr`` are valid in the cycle in which ``pready`` is high, and
+``prdata`` is 0 for every write. The pin registers still show the finished access in the
+cycle after ``pready``, so that cycle is skipped. An APB3 master puts the setup phase of
+its next transfer there, so it sees no effect.
 
 ``pslverr`` is 1 only in these cases, and the access is then not performed:
 
@@ -206,11 +210,12 @@ c    Cause     Counted frame
 
 Each event leaves its unit as a one-cycle pulse in the cycle after its cause, and the
 register block registers it once more. A counter therefore shows the new count 3 cycles
-after the cycle of the cause: the cycle in which a lone VFT word is in the ``rx<n>``
-pin register, cycle 8 of the header pipeline for a discard (*vff_slice specification*,
+after the cycle of the cause: the cycle in which a lone VFT word is in the ``rx<n>`` pin
+register, cycle 8 of the header pipeline for a discard (*vff_slice specification*,
 section Header pipeline), and the cycle in which the last word of a bad frame is in the
-FIFO write register. In the same way an ERR bit is set 3 cycles after the cycle in which
-its grant or release is in the pin register.
+FIFO write register (the cycle after it is in the ``rx<n>`` pin register). In the same
+way an ERR bit is set 3 cycles after the cycle in which its grant or release is in the
+pin register.
 
 Table access
 ------------
@@ -289,6 +294,10 @@ free" means that either order may occur and both are correct.
    * - VFMAP write during a lookup of that VF_ID
      - The lookup uses the old or the new mapping (order free). Lookups after the write
        completes use the new one. Two valid entries with one VF_ID give the lowest f.
+   * - PORT_CFG write while frames of that port are in flight
+     - Each frame uses the old or the new DEFAULT_VFID and HOPCT (order free), and its
+       tag carries the VF_ID that its lookup used. Frames whose SOF arrives after the
+       write completes use the new values.
    * - Zoning entry write or cuckoo move during a lookup of that entry
      - Each lookup reads each word before or after each write (order free). A move that
        writes the new place first does not make a lookup miss.
@@ -315,7 +324,10 @@ Resets at the ports
 ===================
 
 A low pulse on ``rst_n`` of at least 2 ``clk`` periods always resets the core. A shorter
-pulse may be missed by the core but is still caught by the APB side.
+pulse may be missed by the core but is still caught by the APB side. ``presetn`` must
+stay low for at least 2 ``pclk`` periods with ``pclk`` running. Shorter pulses are not
+allowed. After a core reset, ``bm_up`` and ``rx<n>_tready`` rise at the 259th ``clk``
+edge after the first edge that samples ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +364,10 @@ APB across a core reset
 The APB side sees a core reset through a catch flag that is set at once when ``rst_n``
 falls, however short the pulse. While it sees the flag set, every transfer, new or
 waiting, completes with ``pslverr`` = 1 and ``prdata`` = 0, and its request is dropped.
-This covers a transfer in the first ``pclk`` cycle after ``rst_n`` rises. The core
-never performs a request that was high through its reset, and a request raised after
-the flag has cleared may wait until a hold-off of 64 ``clk`` cycles after the core
+This covers a transfer in the first ``pclk`` cycle after ``rst_n`` rises. The APB side
+sees the flag clear at the latest at the sixth ``pclk`` edge after ``rst_n`` rises. The
+core never performs a request that was high through its reset, and a request raised
+after the flag has cleared may wait until a hold-off of 64 ``clk`` cycles after the core
 reset has ended, then completes normally. The timing of the flag and of the hold-off is
 given in *vff_slice specification*, section Core reset seen from pclk.
 

@@ -13,8 +13,8 @@ space, and sends the rewritten frame to the buffer. It is built flat in ASAP7 at
 with 16 SRAM macros.
 
 The slice sustains 64 bits per cycle on each port and one lookup per cycle. The header
-of a frame reaches the buffer-manager request pins within 12 cycles of its first word
-when there is no contention.
+of a frame reaches the buffer-manager request pins 11 cycles after its first word is at
+the ingress pins when there is no contention, one cycle inside the budget of 12.
 
 The number of local fabrics is the parameter ``FABRICS``. It is 16, and the architecture
 allows 8 to 32 in steps of 4. It sets the VF_ID map and quota entries and the number of
@@ -151,7 +151,10 @@ could arrive only when both of these hold, counting that possible SOF on the pin
 
 An SOF that ready then admits always finds a header register and a credit free. A frame
 is counted against the credits from its SOF until its credit returns, and a lone
-VFT word is not counted. Inside a frame only FIFO room can hold ready low. Ready stays
+VFT word is not counted. Inside a frame the FIFO level, a reset or the clear hold ready
+low, and so can a header or credit shortage, because ready is decided before the ingress
+sees whether the beat on the pins ends its frame. Legal traffic never meets the
+shortage. Ready stays
 high only while the FIFO holds 60 words or fewer, because up to four more words can
 arrive after the level is seen. The FIFO must not overflow, so behind a late grant or a
 low ``tx<n>_tready`` the ingress holds ready low inside a frame. What a MAC with legal
@@ -179,8 +182,10 @@ Cycle  Register                                                       Place
 10     request in the ``bm_req_*`` pin registers                      north edge
 =====  =============================================================  =================
 
-Without contention the request is at the north pins in cycle 10, as the testbench
-measures, two cycles inside the budget.
+Without contention the request is at the north pins in cycle 10. The SOF beat was at
+the ``rx<n>`` pins in cycle -1, so the latency from pin to pin is 11 cycles (10 from the
+pin register), as the testbench measures. When the second beat of a tagged frame comes
+late, its header reaches the slot in the cycle after that beat is in the pin register.
 
 The lookup takes a port's header out of its slot in cycle 2 itself, whenever the port's
 carry register is empty or is granted in that cycle, and not only when the arbiter
@@ -528,10 +533,10 @@ in reset. With ``test_mode`` high both outputs follow the inverted reset pin dir
 The input pin registers (``rx<n>``, ``bm_gnt_*``, ``bm_rel_*`` and APB) have no reset,
 because no logic may stand in front of them, and nothing uses their contents while the
 logic behind them is in reset. The request registers behind ``bm_req_port``,
-``bm_req_fabric`` and ``bm_req_route`` are reset, so these pins carry no unknown value
-after a reset. The pulse on ``rst_n``
-that is certain to reset the core is given in *vff_slice interface*, section Resets at
-the ports.
+``bm_req_fabric`` and ``bm_req_route`` are reset to 0, and the pin registers copy them
+at the next edge, so these pins carry no unknown value after a reset. The pulse on
+``rst_n`` that is certain to reset the core is given in *vff_slice interface*, section
+Resets at the ports.
 
 A core reset alone
 ------------------

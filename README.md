@@ -32,7 +32,9 @@ session of its own to release 1.1.
 A release is named by the commit that its layout is built from; the records commit
 adds only documents, run records, pictures and `signoff/pending`, so `make signoff`
 there builds the same layout. The target table below gives release 1.2's figures, from
-run 32 (`runs/32_release_run_with_late_spares.rst`): `make signoff` in a fresh clone of
+run 32 (`runs/32_release_run_with_late_spares.rst`), except the header latency, which
+the testbench of commit ef09717 measures from the pins (`signoff run --only
+design,bench`; the RTL is release 1.2's). Run 32 is `make signoff` in a fresh clone of
 19b4229 with an empty build folder, in one invocation, 3 h 04 min on 15 cores (the first
 22 minutes shared with a `make ci`). Sign-off gave SIGNOFF PASS with 28 checks passed
 (lock, frozen, antenna, rebuilt, levels and faults not applicable), the record check
@@ -62,7 +64,8 @@ each change.
 | Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +20.0 ps (func) and +51.2 ps (shift) at SS | 32 |
 | Hold | every corner, 8 ps uncertainty | worst hold +5.3 ps (FF); +6.9 ps at SS, +7.3 ps at TT | 32 |
 | Throughput | 64 bits per cycle per port, one lookup a cycle | 64 bits per cycle; request gap 1 cycle | bench, 32 |
-| Header latency | 12 cycles at most | 10 cycles | bench, 32 |
+| Header latency | 12 cycles at most, from SOF at an ingress pin to the request at the north edge | 11 cycles from the pin (10 from the pin register) | bench on ef09717 |
+| Size | about 50,000 cells (sign-off's bound 75,000 at synthesis) | 45,200 cells at synthesis; 42,497 at sign-off, buffers and ties aside | 32 |
 | Outline | 2:1, long side north-south, 54% | die 123.660 x 247.320 um (30,583.6 um2), 54.16% at floorplan | 32 |
 | Routing | signals on M2 to M7, power on M8 and M9 | route check passes | 32 |
 | DRC, LVS | no class of error beyond a stock block's | pass | 32 |
@@ -101,9 +104,7 @@ DRT-1231 once in each round of run 32 (and of run 30), each time on a flop's SE 
 the ECO had not moved, and its retry routed it. The `rtl` comparison passes with 223 of
 30,821 compare points resting on 64 random runs of 20,000 cycles rather than a proof
 (CRC states). The flop of a late spare island hangs on another spare flop's clock leaf,
-up to 28 um away, so a fix that uses it must check its hold. The locked size limit,
-cells = 100000, is a ceiling on growth at twice the planned count; run 32 had 45,200
-cells at synthesis and 42,497 cells at sign-off, buffers and ties aside.
+up to 28 um away, so a fix that uses it must check its hold.
 
 `doc/clock_summary.rst` is generated from run 32's final layout (release 1.2). `make
 views` on run 32's build wrote every view (GDS, LEF, slow and fast Liberty each in a
