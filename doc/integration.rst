@@ -355,8 +355,9 @@ real memories and their views at every corner, and put their layout into the GDS
 Open items and known weaknesses
 ===============================
 
-Sign-off passes on run 32, release 1.2 (SIGNOFF PASS, and ``signoff run --release``).
-Every one of the project's own checks passes there. One item stands open in ``signoff/pending`` as a
+Sign-off passes on run 32, release 1.2, and on run 33, the same layout under the current
+size limit and header-latency count (SIGNOFF PASS, and ``signoff run --release``). Every
+one of the project's own checks passes there. One item stands open in ``signoff/pending`` as a
 fault of the sign-off tool (the surviving mutant below), and the weaknesses below are
 known.
 

@@ -85,4 +85,7 @@ No  Run                              Stage      WNS ps   TNS ns     Hold ps  Ove
 32  Release 1.2: spares and late     final      +20.0    0          +5.3     0        0         17,612     32_release_run_with_late_spares.rst
     spares (fresh clone of                                          (FF)              (deck)
     19b4229); SIGNOFF PASS
+33  Size limit 50,000 and latency    final      +20.0    0          +5.3     0        0         17,612     33_size_limit_and_latency.rst
+    from the pins (fresh clone of                                   (FF)              (deck)
+    ef09717); SIGNOFF PASS
 === ================================ ========== ======== ========== ======== ======== ========= ========== =================================

@@ -32,9 +32,8 @@ session of its own to release 1.1.
 A release is named by the commit that its layout is built from; the records commit
 adds only documents, run records, pictures and `signoff/pending`, so `make signoff`
 there builds the same layout. The target table below gives release 1.2's figures, from
-run 32 (`runs/32_release_run_with_late_spares.rst`), except the header latency, which
-the testbench of commit ef09717 measures from the pins (`signoff run --only
-design,bench`; the RTL is release 1.2's). Run 32 is `make signoff` in a fresh clone of
+run 32 (`runs/32_release_run_with_late_spares.rst`), except the header latency and the
+size, which come from run 33. Run 32 is `make signoff` in a fresh clone of
 19b4229 with an empty build folder, in one invocation, 3 h 04 min on 15 cores (the first
 22 minutes shared with a `make ci`). Sign-off gave SIGNOFF PASS with 28 checks passed
 (lock, frozen, antenna, rebuilt, levels and faults not applicable), the record check
@@ -43,6 +42,16 @@ every one of the project's own checks passed, the spare check among them.
 On run 32's build the whole sign-off with `--record` in the main checkout then passed
 with the lock compared (SIGNOFF PASS, 28 checks) and wrote the same `runs/signoff.csv`,
 and `--release` passed with 29 checks.
+
+**Run 33** (`runs/33_size_limit_and_latency.rst`) is `make signoff`
+in a fresh clone of ef09717 with an empty build folder, in one invocation (2 h 50 min).
+That commit changes no design, constraint or flow input against 19b4229: the locked
+limits give `cells = 50000` (the size check's bound is 75,000 synthesized cells, buffers
+and ties aside), and the testbench counts the header latency from the cycle in which the
+SOF beat stands at the `rx<n>` pins, as the requirement states it, which reads 11
+cycles. It gave SIGNOFF PASS with 28 checks and the same layout and figures as run 32,
+and `--release` in the main checkout on its build passed with 29 checks, the lock
+compared.
 
 **What release 1.2 adds.** 661 spare cells and 91 tie cells in 91 islands: 88 islands
 placed after the global placement (`flow/spares/spares.tcl`) and 3 more after the ECO's
@@ -64,8 +73,8 @@ each change.
 | Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +20.0 ps (func) and +51.2 ps (shift) at SS | 32 |
 | Hold | every corner, 8 ps uncertainty | worst hold +5.3 ps (FF); +6.9 ps at SS, +7.3 ps at TT | 32 |
 | Throughput | 64 bits per cycle per port, one lookup a cycle | 64 bits per cycle; request gap 1 cycle | bench, 32 |
-| Header latency | 12 cycles at most, from SOF at an ingress pin to the request at the north edge | 11 cycles from the pin (10 from the pin register) | bench on ef09717 |
-| Size | about 50,000 cells (sign-off's bound 75,000 at synthesis) | 45,200 cells at synthesis; 42,497 at sign-off, buffers and ties aside | 32 |
+| Header latency | 12 cycles at most, from SOF at an ingress pin to the request at the north edge | 11 cycles from the pin (10 from the pin register) | bench, 33 |
+| Size | about 50,000 cells (sign-off's bound 75,000 at synthesis) | 45,200 cells at synthesis, 42,497 without buffers and ties (the count that the size check bounds) | 33 |
 | Outline | 2:1, long side north-south, 54% | die 123.660 x 247.320 um (30,583.6 um2), 54.16% at floorplan | 32 |
 | Routing | signals on M2 to M7, power on M8 and M9 | route check passes | 32 |
 | DRC, LVS | no class of error beyond a stock block's | pass | 32 |
@@ -95,8 +104,8 @@ ports can catch it, and shows the assertion in `vff_egress` catching it in RTL
 simulation. The mutation check simulates a flattened copy of the design without
 assertions or internal names, and its own proof that the mutant changes no output runs
 under a CPU limit of about 20 s that the configuration's patience does not raise (tried
-at 3, 10 and 40), and ends undecided. Tried again with signoff 1.6d in runs 30, 31 and
-32: the same survivor. The item stands as a fault of the tool, with `make lane_gate` in
+at 3, 10 and 40), and ends undecided. Tried again with signoff 1.6d in runs 30 to 33: the
+same survivor. The item stands as a fault of the tool, with `make lane_gate` in
 its place; the mutation check itself passes.
 
 Known weaknesses, also in `doc/integration.rst`: the ECO's detailed route stopped on
